@@ -1,0 +1,326 @@
+Interface of Rodezite-SGE
+=========================
+
+Rodezite-SGE is seen from outside through four interfaces: a 128-bit
+AXI4-Stream link to the tile router for loads and unloads, a 256-bit
+AXI4-Stream link that carries weight gradients to the weight-update unit, a
+daisy-chained register ring on its own clock, and the scan ports. This
+document gives every port, format, register and ordering rule that a
+testbench needs. The arithmetic and the pipeline are in the specification.
+
+Top-level ports
+---------------
+
+Every port except the ring's is timed on ``clk``. Resets are active low and
+asynchronous at the pins.
+
+=======================  ===  =====  ===========================================
+Port                     Dir  Width  Function
+=======================  ===  =====  ===========================================
+``clk``                  in   1      core clock, 1.05 GHz (952 ps)
+``rst_n``                in   1      core reset
+``router_rx_tvalid``     in   1      load and command stream from the router
+``router_rx_tready``     out  1
+``router_rx_tdata``      in   128
+``router_rx_tlast``      in   1      last beat of a command packet
+``router_tx_tvalid``     out  1      unload stream to the router
+``router_tx_tready``     in   1
+``router_tx_tdata``      out  128
+``router_tx_tlast``      out  1      last row of an unload
+``wgrad_tvalid``         out  1      weight-gradient stream
+``wgrad_tready``         in   1
+``wgrad_tdata``          out  256
+``wgrad_tkeep``          out  32
+``wgrad_tlast``          out  1      beat of the layer's last issue slot
+``ring_clk``             in   1      register ring clock, 100 MHz
+``ring_rst_n``           in   1      ring reset
+``ring_in_valid``        in   1
+``ring_in_data``         in   32
+``ring_out_valid``       out  1
+``ring_out_data``        out  32
+``scan_en``              in   1      scan shift enable
+``scan_in``              in   68     chains 0 to 63 are the slices' (slice s
+                                     owns chains 8s to 8s+7), 64 to 67 the top's
+``scan_out``             out  68
+=======================  ===  =====  ===========================================
+
+Both AXI4-Stream links follow the AXI4-Stream rules: a beat moves on a rising
+edge of ``clk`` where ``tvalid`` and ``tready`` are both high, and once
+``tvalid`` is raised the beat is held unchanged until it moves.
+
+Memories and their load addresses
+---------------------------------
+
+Every slice holds the memories below. A load or unload names a slice, a
+memory and a word address in that memory.
+
+============  ====================  =====  ==========  ============================
+MEM code      Memory                Words  Addr bits   Word contents (bit 0 first)
+============  ====================  =====  ==========  ============================
+0             index list            512    9           entry 2w in [31:0], entry
+                                                       2w+1 in [63:32]
+1             activation bank       256    8           samples 0 to 3 of one local
+                                                       column, BF16, sample 0 in
+                                                       [15:0]
+2             output-gradient rows  128    7           samples 0 to 3 of one row,
+                                                       BF16, sample 0 in [15:0]
+3             accumulator bank      512    9           half row: address 2c + h
+                                                       holds column c, samples 2h
+                                                       (in [31:0]) and 2h+1, FP32
+============  ====================  =====  ==========  ============================
+
+The contents of every memory are undefined after power-up and after a core
+reset. Before a layer, the host must load every index-list word, activation
+row and output-gradient row that the layer reads, and must make every
+accumulator row that the layer adds into hold the value it wants to start
+from. A full unload leaves the unloaded rows at zero, so unloading a layer's
+results prepares the bank for the next layer.
+
+Index entry
+~~~~~~~~~~~
+
+=======  ============  ========================================================
+Bits     Field         Meaning
+=======  ============  ========================================================
+15:0     ``weight``    BF16 weight
+18:16    ``owner``     slice that owns the column (low three bits of the
+                       global column)
+26:19    ``column``    local column in the owner's banks
+27       ``row_first`` the entry is the first one of its row in the stored list
+28       ``null``      the slot carries no nonzero
+31:29                  zero
+=======  ============  ========================================================
+
+The list is stored in forward row order and replayed backwards, from entry
+``ENTRIES-1`` down to entry 0. Replay starts at row ``ROWS-1``, and moves to
+the next lower row (modulo 128) after it replays an entry with ``row_first``
+set. An empty row is written as a null entry with ``row_first`` set. A null
+entry sends no request and produces a null gradient, but it takes its issue
+slot like any other entry.
+
+Router link
+-----------
+
+Commands arrive on ``router_rx`` as packets. The first beat of a packet is a
+header, and ``tlast`` marks its last beat.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+3:0      ``CMD``     1 load, 2 unload; any other value drops the packet
+6:4      ``SLICE``   target slice
+8:7      ``MEM``     memory code (load only; unload always reads the
+                     accumulator bank)
+17:9     ``ADDR``    load: first word address; unload: first column in
+                     [16:9], [17] zero
+28:18    ``COUNT``   load: number of 64-bit words; unload: number of rows
+127:29               zero
+=======  ==========  ==========================================================
+
+A load packet carries its words after the header, two to a beat, word 2k in
+``tdata[63:0]`` and word 2k+1 in ``tdata[127:64]`` of data beat k. Word k goes
+to address ``ADDR + k``, wrapping within the memory. Words after the first
+``COUNT`` are discarded up to ``tlast``, and a ``tlast`` before ``COUNT`` words
+ends the load there. The link accepts at most one data beat every second
+cycle, because each beat becomes two writes.
+
+An unload packet is its header alone (with ``tlast``; beats up to ``tlast``
+are otherwise discarded). The link returns ``COUNT`` beats on ``router_tx``,
+one for each accumulator row from column ``ADDR`` upward (modulo 256), sample
+0 in ``tdata[31:0]`` up to sample 3 in ``tdata[127:96]``, with ``tlast`` on
+the last. Each returned row reads zero afterwards. A count of zero returns
+nothing.
+
+Commands are served one at a time and in order. While a layer runs, and until
+every slice's accumulate pipeline has drained after it, ``router_rx_tready``
+stays low, so a command that arrives then waits. An unload holds
+``router_rx_tready`` low until its last row has been accepted on
+``router_tx``. When ``router_tx_tready`` is low the unload pauses without
+losing a row.
+
+Weight-gradient link
+--------------------
+
+Every issue slot of a layer produces one beat on ``wgrad``, in replay order.
+``tdata[32s+31:32s]`` holds the weight gradient of slice ``s``'s entry in that
+slot (FP32), and ``tkeep[4s+3:4s]`` is ``1111`` where that entry is a nonzero
+and ``0000`` where it is null (``tdata`` is then zero there). The beat of the
+last slot has ``tlast``. A layer of ``ENTRIES`` entries gives exactly
+``ENTRIES`` beats. When ``wgrad_tready`` is low, issue stops before any
+gradient could be lost, and resumes when the link drains.
+
+Register ring
+-------------
+
+The ring carries packets of two beats, a header and a data beat, on
+consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. After a cycle
+with ``ring_in_valid`` low the next valid beat is a header, and valid beats
+then alternate between header and data. The node delays every beat by exactly
+one ``ring_clk`` cycle, changing only the fields below, so every packet comes
+back in its own slot.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+31:30    ``OP``      0 read, 1 write, 2 collect, 3 none
+29:13    ``HOP``     nodes still to pass; 0 addresses this node
+12:11    ``RESP``    written by the addressed node: 0 none, 1 done, 2 busy,
+                     3 error
+10:8                 passed on unchanged
+7:0      ``REG``     register index
+=======  ==========  ==========================================================
+
+A node passes on a header with ``HOP`` decremented. A header that arrives
+with ``HOP`` 0 is for this node: the node answers in ``RESP`` and passes the
+header on with ``HOP`` set to ``0x1FFFF``, a value that every node passes
+unchanged. The data beat carries write data; it passes unchanged except on a
+collect that is answered done, where it is replaced by the read data.
+
+The node can hold one register access at a time. A read or write starts a
+transfer to the core domain, which takes several ``ring_clk`` cycles; a read's
+result then waits in the node until a collect picks it up.
+
+=============  ===========================  =====================================
+OP             Node state                   Answer
+=============  ===========================  =====================================
+read, write    free, core out of reset      done; the access starts
+read, write    transfer running or a read   busy; the packet is not performed
+               result waiting, or core in
+               reset
+collect        read result waiting          done; data beat replaced; node free
+collect        read still running, or core  busy
+               in reset
+collect        nothing pending              error
+none           any                          0; nothing happens
+=============  ===========================  =====================================
+
+A write takes effect exactly once, some ring cycles after its answer. A master
+that needs the order of two accesses waits for the first: a write is complete
+when a later read returns. Frames that arrive while the ring domain is in reset
+are dropped (``ring_out_valid`` low).
+
+Registers
+~~~~~~~~~
+
+=====  ==================  ======  ================================================
+REG    Name                Access  Fields
+=====  ==================  ======  ================================================
+0x00   ``ID``              R       ``0x53474501``
+0x01   ``CONTROL``         W       bit 0 ``START``: write 1 to start a layer
+0x02   ``ENTRIES``         R/W     [10:0] entries each slice replays, 1 to 1024
+0x03   ``ROWS``            R/W     [7:0] output-gradient rows, 1 to 128
+0x04   ``STATUS``          R       bit 0 ``RUNNING``, bit 1 ``DONE``, bit 2
+                                   ``LINK_BUSY`` (a router command is being
+                                   served), bit 3 ``CLOCKS_ON``
+0x05   ``LAYER_CYCLES``    R       ``clk`` cycles from ``START`` to the last beat
+                                   of the last layer, saturating at 2^32-1
+0x06   ``STALL_CYCLES``    R       cycles in the last layer in which issue was
+                                   held while entries remained, saturating
+=====  ==================  ======  ================================================
+
+Other indices read zero, and writes to them or to read-only registers are
+ignored. ``CONTROL`` reads zero. A ``START`` is ignored unless no layer runs,
+no router command is being served, 1 <= ``ENTRIES`` <= 1024 and 1 <= ``ROWS``
+<= 128. ``START`` clears ``DONE``, copies ``ENTRIES`` and ``ROWS`` for the
+layer (later writes take effect at the next ``START``) and sets ``RUNNING``.
+``RUNNING`` falls and ``DONE`` rises when the last beat has left on ``wgrad``
+and every accumulate pipeline has drained. All registers reset to zero.
+
+Ordering and resource outcomes
+------------------------------
+
+Two requests to one owner in one issue group
+  The group is served over as many cycles as the largest number of requests
+  to one owner, lower requester number first. Its results are those of that
+  order, and the next group starts only after it.
+
+Same-column requests at one owner
+  Accumulation follows the owner's arrival order: issue-group order, and
+  within a group lower requester number first. Within each run of consecutive
+  arrivals to the same column in that order, the products are added in pairs
+  from the start of the run, and each pair sum, or a last single product, is
+  added into the accumulator in order. Timing never changes the result:
+  requests one to five cycles apart give the same bits as back-to-back ones.
+
+Load or unload during a layer
+  The command waits, with ``router_rx_tready`` low, until the layer has ended
+  and every accumulate pipeline has drained.
+
+A ``START`` during a layer or a router command
+  Ignored.
+
+Ring accesses during a reset
+  See the register ring table: busy during a core reset, dropped during a
+  ring reset.
+
+Back-pressure
+  On ``router_tx`` the unload pauses; on ``wgrad`` issue stops and resumes
+  with no lost, repeated or reordered beat. On ``router_rx`` the link takes
+  beats only at its own pace.
+
+Resets
+------
+
+``rst_n`` clears the core domain: every slice and every top unit on ``clk``,
+and the core half of the ring handshake. ``ring_rst_n`` clears the ring node
+and the ring half of the handshake. A reset of either domain alone also holds
+the other domain's half of the handshake in reset, and each half leaves reset
+only after the other domain's reset has ended and passed back through a
+synchronizer. A register access in flight is then lost, never performed
+twice, and an access raised before either reset is never answered.
+
+Each reset must stay low for at least 40 ns (43 ``clk`` cycles and 4
+``ring_clk`` cycles). The core reset passes a two-stage synchronizer, one top
+register and one slice register, and must also reach the ring domain through
+its synchronizer and come back; the 4 ring cycles cover that path.
+
+No port accepts a transfer while the logic behind it is in reset:
+``router_rx_tready``, ``router_tx_tvalid`` and ``wgrad_tvalid`` stay low
+during a core reset and until it has passed the synchronizer, and
+``ring_out_valid`` stays low during a ring reset. The first cycle after a
+reset has ended and been synchronized may carry a transfer.
+
+Slice partition ports
+---------------------
+
+Each ``sge_slice`` instance connects to the top through the ports below.
+Every input is captured by a register in the slice, and every output comes
+from a register in the slice; the top registers both ends too.
+
+=====================  ===  =====  ==============================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ==============================================
+``clk``                in   1
+``rst_n``              in   1      synchronous core reset from the top register
+``scan_en``            in   1
+``scan_in``            in   8
+``scan_out``           out  8
+``req_out_valid``      out  1      a nonzero issued by this slice
+``req_out_owner``      out  3
+``req_out_column``     out  8
+``req_out_weight``     out  16
+``req_out_grad``       out  64     the entry's output-gradient row
+``req_in_valid``       in   1      a request for this slice as owner
+``req_in_op``          in   2      0 accumulate, 1 load, 2 unload
+``req_in_addr``        in   11     accumulate: column in [7:0]; load: MEM in
+                                   [10:9] and word address; unload: half-row
+                                   address in [8:0]
+``req_in_weight``      in   16
+``req_in_data``        in   64     accumulate: output-gradient row; load: word
+``gather_out_valid``   out  1      activation row, or an unloaded half row
+``gather_out_data``    out  64
+``gather_in_valid``    in   1      activation row for this slice's own entry
+``gather_in_data``     in   64
+``grad_valid``         out  1      one gradient per issue slot, in order
+``grad_null``          out  1
+``grad_data``          out  32
+``grad_credit``        in   1      one gradient slot freed in the top
+``ctrl_clock_en``      in   1      opens the slice's root clock gate
+``ctrl_start``         in   1      start of a layer
+``ctrl_issue_en``      in   1      issue one entry
+``ctrl_drain``         in   1      the layer's last request has been sent
+``ctrl_entries``       in   11     held from ``START`` to the end of the layer
+``ctrl_rows``          in   8
+``status_ready``       out  1      primed to issue
+``status_acc_idle``    out  1      accumulate pipeline empty, last write landed
+=====================  ===  =====  ==============================================
