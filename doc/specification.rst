@@ -262,3 +262,95 @@ accumulator bank       ``fakeregfile_128x64``  4      macro ``2k + h`` holds
 Every macro sits behind a wrapper with our own simulation model, because the
 kit's models are stubs or have the wrong ports. Their timing views are
 typical only, so figures that rest on them are estimates.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, wider than tall, of about 525 by 330 um. The
+slices stand in two rows of four, the top row flipped (MX), so that every
+slice's port edge faces a horizontal spine through the middle. Plain channels
+of 4 um separate the slices and the die edges. The router link's pins are on
+the west edge, the weight-gradient link's on the east edge, and the ring,
+``clk`` and ``rst_n`` enter on the north edge. Each slice's scan ports lie
+beside its far edge.
+
+All top logic lives in the spine: crossbar stages under each slice's pins,
+the issue control and ring node at the centre, the router link at the west
+end and the weight-gradient assembler at the east end. Every request and
+gather bus runs the spine's length, so a cut just inside either end column
+carries nine request buses of 92 wires and eight gather buses of 65, about
+1,350 wires, and near the east end six gradient buses of 35 more, about
+1,600 with control. Only M4 and M6 carry long horizontal wires there, 36.5
+tracks a micron together. At half of those tracks the buses need about 90 um,
+which sets the spine height until the first global route confirms it.
+
+A slice is about 126 by 116 um. That figure takes 0.15 um2 a cell (a fifth of
+the cells scan flip-flops at 0.36 um2, the rest near 0.10), 15% growth
+through scan, clock tree and repair, and 3,592 um2 of macros, at 62%
+utilization. The outline is fixed from the first synthesis. The SRAM pins all
+lie on each macro's left edge on M4, and the macros block only M1 to M4, so
+slice wiring on M5 and M6 crosses them. The 282 um of macro height goes into
+three columns, each facing the logic it serves:
+
+==============  =====================  =====================================  =======
+Column          Place, orientation     Macros, spine edge first               Height
+==============  =====================  =====================================  =======
+requester       west edge, MY          output-gradient rows, index list 1,    105.6 um
+                                       index list 0
+owner inner     middle, MY             activation bank, accumulator 3         75.6 um
+owner outer     east edge, R0          accumulators 0, 1, 2                   100.8 um
+==============  =====================  =====================================  =======
+
+The requester's logic lies between the first two columns and the owner's
+between the last two, with port registers along the spine edge of each.
+
+Clock tree
+----------
+
+``clk`` enters at the north edge centre, runs down on M7 to the spine centre
+and along the spine on M6 to each slice's clock pin at the middle of its
+spine edge. Inside a slice the trunk runs on M5 and M6 from the root gate.
+Insertion and skew are measured at SS at end of life, where the late clock
+derate is 1.157. The nominal budgets are 250 ps from ``clk`` to the slice
+pins and 280 ps for the slice tree with its root gate, so the derated
+insertion is (250 + 280) x 1.157 = 613 ps against the 650 ps limit. The
+top's registers that face a slice branch at that slice's clock pin and are
+matched to its port registers within 30 ps, which keeps the spread over every
+register of both levels within 120 ps.
+
+The clock-enable and reset port registers of a slice sit on an ungated
+branch whose latency matches the mean of the gated port registers, to meet
+the port-register rule of 5% of the period (47.6 ps). The enable then has the
+period less the slice's tree latency to reach the root gate.
+
+Power grid
+----------
+
+The top has an M8 and M9 mesh, fed over the M9 straps under 16 um bump pads
+on a 50 um pitch, and M7 straps that drop onto each slice's M6 power pins. A
+slice has M1 and M2 rails and M5 and M6 straps that cross its SRAMs' M4
+power stripes. The 2.5% static drop is shared as 0.7% in the slice and 1.8%
+at the top, because the top's mesh carries most of the current. For the drop
+analysis the macros draw 2.0 mW per 256x64, 1.2 mW per 128x64 and 1.8 mW per
+128x64 register file.
+
+Timing grade
+------------
+
+The grade set-up script reads the installed kit at build time and only
+tightens what it finds. At end of life, cell delays are 7% late at SS on top
+of the 5% OCV, so the late data derate is 1.05 x 1.07 = 1.1235 and the early
+one 0.95. Launch and capture clock paths are pulled a further 3% apart, so
+the late clock derate is 1.157 at SS and 1.0815 at FF. The SRAM macros have
+only a typical timing view and take a 10% derate. Maximum transition is
+100 ps on data nets and 60 ps on clock nets at every corner. The fresh grade
+keeps the 5% OCV alone, and setup and hold are reported in both grades.
+
+Test
+----
+
+Scan is full, with 8 chains in each slice and 4 at the top. No chain mixes
+``clk`` and ``ring_clk``, so the ring's registers form top chain 3. Flip-flops
+are swapped for scan flip-flops after the floorplan and stitched by location
+after global placement. Every clock gate takes ``scan_en`` as its test
+enable.
