@@ -320,7 +320,7 @@ Port                   Dir  Width  Function
 ``ctrl_issue_en``      in   1      issue one entry
 ``ctrl_drain``         in   1      the layer's last request has been sent
 ``ctrl_entries``       in   11     held from ``START`` to the end of the layer
-``ctrl_rows``          in   8
+``ctrl_rows``          in   7      ``ROWS`` modulo 128
 ``status_ready``       out  1      primed to issue
 ``status_acc_idle``    out  1      accumulate pipeline empty, last write landed
 =====================  ===  =====  ==============================================

@@ -1,0 +1,71 @@
+// Core half of the register handshake: performs each request once and acknowledges it.
+// The request fields are copied into clk registers on the cycle the synchronized
+// request is first seen, the access goes out on the next cycle, and acknowledge
+// then stays high with the read data held until request falls.
+module sge_ring_handshake_core (
+  input  logic        clk,
+  input  logic        handshake_reset,
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [7:0]  request_register,
+  input  logic [31:0] request_data,
+  output logic        acknowledge,
+  output logic [31:0] acknowledge_data,
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [7:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata
+);
+
+  logic request_sync;
+
+  sge_sync u_request_sync (
+    .clk(clk),
+    .d(request),
+    .q(request_sync)
+  );
+
+  // access and acknowledge
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      reg_valid <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      reg_valid <= request_sync && !reg_valid && !acknowledge;
+      if (reg_valid) begin
+        acknowledge <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // The ring fields are quiet while request is high, so one enable from the
+  // synchronized request is enough to copy them.
+  always_ff @(posedge clk) begin
+    if (request_sync && !reg_valid && !acknowledge) begin
+      reg_write <= request_write;
+      reg_addr <= request_register;
+      reg_wdata <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid && !reg_write) begin
+      acknowledge_data <= reg_rdata;
+    end
+  end
+
+  // handshake rules
+  access_is_one_cycle: assert property (
+    @(posedge clk) disable iff (handshake_reset)
+    reg_valid |=> !reg_valid
+  );
+
+  read_data_stable_while_acknowledged: assert property (
+    @(posedge clk) disable iff (handshake_reset)
+    acknowledge && $past(acknowledge) |-> $stable(acknowledge_data)
+  );
+
+endmodule

@@ -1,0 +1,175 @@
+// Router link unload unit: reads accumulator rows as half-row pairs and queues them for router_tx.
+// A row's two unload requests (half 0, then half 1) go out only after a queue entry
+// has been reserved for it, so the returns, which come back in order at a fixed
+// latency, always find room even while router_tx is held off.
+module sge_unload_unit (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         start,
+  input  logic [7:0]   start_column,
+  input  logic [10:0]  start_count,
+  input  logic         clocks_ready,
+  output logic         request_valid,
+  output logic [8:0]   request_address,
+  input  logic         unload_valid,
+  input  logic [63:0]  unload_data,
+  output logic         tx_tvalid,
+  input  logic         tx_tready,
+  output logic [127:0] tx_tdata,
+  output logic         tx_tlast,
+  output logic         done
+);
+
+  // Three queue entries and the output register hold the rows in flight from a
+  // row's first request to its beat leaving, which keeps rows coming at close to
+  // one every two cycles while router_tx is ready.
+  localparam int QUEUE_DEPTH = 3;
+  localparam int ROWS_HELD = QUEUE_DEPTH + 1;
+
+  logic [7:0]  column;
+  logic [10:0] rows_to_issue;
+  logic [10:0] rows_to_return;
+  logic        issue_half;
+  logic        return_half;
+  logic [2:0]  reserved;
+  logic [1:0]  queued;
+  logic        tx_full;
+
+  logic [QUEUE_DEPTH-1:0] write_select;
+  logic [QUEUE_DEPTH-1:0] read_select;
+  logic [127:0]           queue_data [QUEUE_DEPTH];
+  logic                   queue_last [QUEUE_DEPTH];
+
+  logic         issue_row;
+  logic         row_complete;
+  logic         tx_load;
+  logic         pop;
+  logic [127:0] head_data;
+  logic         head_last;
+
+  // request issue
+  assign issue_row = !issue_half && (rows_to_issue != 11'd0) && (reserved != 3'(ROWS_HELD)) && clocks_ready;
+  assign request_valid = issue_row || issue_half;
+  assign request_address = {column, issue_half};
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      column <= start_column;
+    end else if (issue_half) begin
+      column <= column + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_to_issue <= 11'd0;
+      issue_half <= 1'b0;
+    end else begin
+      if (start) begin
+        rows_to_issue <= start_count;
+      end else if (issue_half) begin
+        rows_to_issue <= rows_to_issue - 11'd1;
+      end
+      issue_half <= issue_row;
+    end
+  end
+
+  // return assembly
+  assign row_complete = unload_valid && return_half;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (unload_valid && write_select[k]) begin
+        if (return_half) begin
+          queue_data[k][127:64] <= unload_data;
+          queue_last[k] <= (rows_to_return == 11'd1);
+        end else begin
+          queue_data[k][63:0] <= unload_data;
+        end
+      end
+    end
+  end
+
+  // head of the queue
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (read_select[k]) begin
+        head_data = head_data | queue_data[k];
+        head_last = head_last | queue_last[k];
+      end
+    end
+  end
+
+  // router_tx output register
+  assign tx_tvalid = !rst && tx_full;
+  assign pop = tx_tvalid && tx_tready;
+  assign tx_load = (queued != 2'd0) && (!tx_full || tx_tready);
+
+  always_ff @(posedge clk) begin
+    if (tx_load) begin
+      tx_tdata <= head_data;
+      tx_tlast <= head_last;
+    end
+  end
+
+  // queue and reservation state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_half <= 1'b0;
+      rows_to_return <= 11'd0;
+      write_select <= QUEUE_DEPTH'(1);
+      read_select <= QUEUE_DEPTH'(1);
+      queued <= 2'd0;
+      tx_full <= 1'b0;
+      reserved <= 3'd0;
+    end else begin
+      if (unload_valid) begin
+        return_half <= !return_half;
+      end
+      if (start) begin
+        rows_to_return <= start_count;
+      end else if (row_complete) begin
+        rows_to_return <= rows_to_return - 11'd1;
+      end
+      if (row_complete) begin
+        write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
+      end
+      if (tx_load) begin
+        read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
+      end
+      queued <= queued + 2'(row_complete) - 2'(tx_load);
+      if (tx_load) begin
+        tx_full <= 1'b1;
+      end else if (tx_tready) begin
+        tx_full <= 1'b0;
+      end
+      reserved <= reserved + 3'(issue_row) - 3'(pop);
+    end
+  end
+
+  assign done = (pop && tx_tlast) || ((rows_to_return == 11'd0) && (queued == 2'd0) && !tx_full);
+
+  // reservation rules
+  reservation_in_range: assert property (
+    @(posedge clk) disable iff (rst)
+    reserved <= 3'(ROWS_HELD)
+  );
+
+  return_expected: assert property (
+    @(posedge clk) disable iff (rst)
+    unload_valid |-> rows_to_return != 11'd0
+  );
+
+  queue_never_overfills: assert property (
+    @(posedge clk) disable iff (rst)
+    row_complete |-> (queued != 2'(QUEUE_DEPTH)) || tx_load
+  );
+
+  rows_held_are_reserved: assert property (
+    @(posedge clk) disable iff (rst)
+    3'(queued) + 3'(tx_full) <= reserved
+  );
+
+endmodule
