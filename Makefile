@@ -1,0 +1,30 @@
+# Rodezite-SGE: models, testbench, synthesis, layout and sign-off
+
+SHELL := /bin/bash
+
+include tools/flow.mk
+
+.PHONY: all model bench ci signoff clean
+
+all: slice-place top-place
+
+# Protocol models (outside CI)
+model:
+	bash model/run.sh
+
+# Testbench on the RTL at both levels
+bench:
+	signoff run signoff/sge_top.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/sge_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+# Everything that CI runs on a landing
+ci:
+	bash scripts/ci.sh
+
+# Full sign-off of every level, slice first
+signoff:
+	signoff run signoff/sge_slice.toml
+	signoff run signoff/sge_top.toml
+
+clean:
+	rm -rf build/*
