@@ -1,0 +1,126 @@
+# Synthesis and layout of one level, included by the project Makefile
+
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW_THREADS ?= 4
+SYNTH_DIR    ?= build/synth
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= /usr/local/bin/laypnr
+VIEW_TOOL    ?= openroad
+PYTHON       ?= python3
+
+# Level-neutral layout scripts (DEF export, picture, abstract)
+LAYOUT_SCRIPTS ?= flow/sge_slice
+
+# The platform overwrites DONT_USE_CELLS, so ours goes on the command line.
+# DFFHQx4 has no scan twin, and a chain of FAx1 carries with the buffers that
+# layout puts between them missed the owner's product stage by 70 ps.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*
+
+# A failed step leaves no target that a later call would take as made
+.DELETE_ON_ERROR:
+
+# Pin every tool to FLOW_THREADS cores
+PIN_CPUS = taskset -c 0-$(shell expr $(FLOW_THREADS) - 1)
+
+define level_flow
+$(1)_NETLIST = $(SYNTH_DIR)/$$($(1)_TOP).v
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$$($(1)_TOP)/base
+
+# Synthesis
+# Without the run record a failed SDC command is only a warning, so the record
+# is what makes it fail the run.
+.PHONY: $(1)-synth
+$(1)-synth: $$($(1)_NETLIST)
+
+$$($(1)_NETLIST): $$($(1)_RTL) $$(foreach dir,$$($(1)_LIBDIRS),$$(wildcard $$(dir)/*.sv)) $$($(1)_SDC) constraints/grade.tcl tools/synth.tcl $$($(1)_LIBS)
+	mkdir -p $(SYNTH_DIR)/$(1)
+	rm -f $(SYNTH_DIR)/$(1)/run.json
+	$(PIN_CPUS) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/$(1)/run.json tools/synth.tcl -top $$($(1)_TOP) -netlist $$@ -sdc $$($(1)_SDC) \
+	  -threads $(FLOW_THREADS) -reports $(SYNTH_DIR)/$(1) $$(foreach dir,$$($(1)_LIBDIRS),-libdir $$(dir)) \
+	  $$(foreach box,$$($(1)_BLACKBOXES),-blackbox $$(box)) $$(foreach lib,$$($(1)_LIBS),-lib $$(lib)) \
+	  $$($(1)_RTL) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/$(1)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/$(1)/synth.log
+
+# Hand the netlist to the flow as its synthesis result. The flow is told that
+# these files are old (-o), so a new netlist, SDC or layout setting removes the
+# stages after it. Changed hook scripts restart their own stage.
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_CONFIG)
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
+	cp $$< $$@
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC) constraints/grade.tcl
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.* $$(@D)/2_* $$(@D)/3_*
+	cp $$< $$@
+
+$(1)_ORFS = $(PIN_CPUS) $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+# Layout, one database per stage; make restarts from the stage that changed
+.PHONY: $(1)-floorplan $(1)-place
+$(1)-floorplan: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) floorplan
+$(1)-place: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) place
+
+# Placed timing at end of life and fresh, area and threshold mix
+.PHONY: $(1)-report
+$(1)-report: $$($(1)_RESULTS)/3_place.odb
+	libs="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	for grade in eol fresh; do \
+	  LIB_FILES="$$$$libs" DESIGN_DB=$$< SDC_IN=$$($(1)_SDC) LAYER_RC=$$(dir $$($(1)_CONFIG))layer_rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SGE_GRADE=$$$$grade $(PIN_CPUS) $(LAYOUT_TOOL) -exit \
+	  -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/report_place.tcl > $$($(1)_WORK)/place_$$$$grade.rpt 2>&1 || exit 1; \
+	  grep -E "^(wns|tns|worst slack|Design area|cells )" $$($(1)_WORK)/place_$$$$grade.rpt; \
+	done
+
+# Placed design as DEF, for sign-off and pictures
+.PHONY: $(1)-def $(1)-image $(1)-abstract $(1)-check $(1)-early
+$(1)-def: $$($(1)_WORK)/placed.def
+$$($(1)_WORK)/placed.def: $$($(1)_RESULTS)/3_place.odb
+	DESIGN_DB=$$< DEF_OUT=$$@ $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/write_def.tcl
+
+$(1)-image: $$($(1)_WORK)/placed.png
+$$($(1)_WORK)/placed.png: $$($(1)_WORK)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$$< IMAGE_OUT=$$@ $(VIEW_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/image.tcl
+
+# Abstract: LEF and one Liberty view per corner, each corner in a session of its own
+$(1)-abstract: $$($(1)_RESULTS)/3_place.odb
+	mkdir -p $$($(1)_WORK)/abstract
+	macros="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
+	for pair in slow:WC typical:TC fast:BC; do \
+	  corner=$$$${pair%%:*}; \
+	  libs="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-$$$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  LIB_FILES="$$$$libs $$$$macros" DESIGN_DB=$$< SDC_IN=$$($(1)_SDC) VIEW_CORNER=$$$$corner \
+	  ABSTRACT_DIR=$$($(1)_WORK)/abstract LAYER_RC=$$(dir $$($(1)_CONFIG))layer_rc.tcl \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=1 LEVEL_TOP=$$($(1)_TOP) \
+	  $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/abstract.tcl \
+	  > $$($(1)_WORK)/abstract/$$$$corner.log 2>&1 || { tail -20 $$($(1)_WORK)/abstract/$$$$corner.log; exit 1; }; \
+	done
+	ls -l $$($(1)_WORK)/abstract
+
+# Floorplan and scan targets
+$(1)-check: $$($(1)_WORK)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< --config $$($(1)_CONFIG)
+
+# Constraints and taps before routing
+$(1)-early: $$($(1)_WORK)/placed.def
+	$(PIN_CPUS) signoff run signoff/$$($(1)_TOP).toml --early $$< --out $$($(1)_WORK)/early
+
+.PHONY: $(1)-clean-layout
+$(1)-clean-layout:
+	rm -rf $$($(1)_WORK)/results $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects $$($(1)_WORK)/placed.*
+endef
+
+# Slice
+slice_TOP    = sge_slice
+slice_RTL    = rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(wildcard rtl/*_pkg.sv)) rtl/sge_slice.sv
+slice_LIBDIRS = rtl
+slice_SDC    = constraints/sge_slice.sdc
+slice_CONFIG = flow/sge_slice/config.mk
+slice_WORK   = build/slice
+
+$(eval $(call level_flow,slice))
