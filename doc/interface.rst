@@ -274,11 +274,16 @@ Each reset must stay low for at least 40 ns (43 ``clk`` cycles and 4
 register and one slice register, and must also reach the ring domain through
 its synchronizer and come back; the 4 ring cycles cover that path.
 
-No port accepts a transfer while the logic behind it is in reset:
-``router_rx_tready``, ``router_tx_tvalid`` and ``wgrad_tvalid`` stay low
-during a core reset and until it has passed the synchronizer, and
-``ring_out_valid`` stays low during a ring reset. The first cycle after a
-reset has ended and been synchronized may carry a transfer.
+No port accepts a transfer while the logic behind it is in reset. The core
+reset is synchronized, so ``router_rx_tready``, ``router_tx_tvalid`` and
+``wgrad_tvalid`` fall within three ``clk`` edges after ``rst_n`` falls and
+stay low until the reset has ended and passed the synchronizer.
+``ring_out_valid`` stays low during a ring reset in the same way. The first
+cycle after a reset has ended and been synchronized may carry a transfer.
+
+A write whose acknowledge has already left the core when a core reset
+arrives completes and is performed once. Any request or acknowledge raised
+after the reset has reached its domain is never answered across it.
 
 Slice partition ports
 ---------------------

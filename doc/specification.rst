@@ -149,9 +149,21 @@ nonzero in that queue; a null entry leaves the queue in its turn without a
 return. The gradient lanes then compute the weight gradient.
 
 The gradient buffer sends one gradient for each issue slot, in issue order,
-on ``grad_valid``, ``grad_null`` and ``grad_data``, spending one credit for
-each. The slice holds ``SGE_GRAD_CREDITS`` credits after reset and at every
-``ctrl_start``, and each ``grad_credit`` pulse returns one.
+on ``grad_valid``, ``grad_null`` and ``grad_data`` (zero for a null slot),
+spending one credit for each. The slice holds ``SGE_GRAD_CREDITS`` credits
+after reset and at every ``ctrl_start``, and each ``grad_credit`` pulse returns
+one. The top returns no credit in the cycle of a ``ctrl_start``, because its
+landing queues are empty then.
+
+The outstanding queue holds ``SGE_XBAR_GROUPS + 6`` slots: the top holds at
+most that many groups between issue and grant, and the fixed pipeline adds
+six. No return queue is needed. Groups are granted in order, at most one a
+cycle, and a row returns exactly five edges after its grant, so every older
+slot has left the queue by the time a row returns. An assertion holds this.
+
+``status_ready`` rises about five cycles after ``ctrl_start``, once the row
+queue holds three rows, and falls in the cycle after the last entry has been
+read.
 
 Owner
 ~~~~~
@@ -161,13 +173,27 @@ the four products ``w * g_s``. The pairing stage holds the latest product
 until the next arrival shows whether it pairs, and sends pair sums and
 singles into the accumulate loop. The loop reads the column's accumulator row,
 adds in two stages and writes back. Any operand that reads a column before an
-earlier write to it has landed takes the forwarded sum. ``status_acc_idle``
-is low while anything is held, in flight or waiting to be written.
+earlier write to it has landed takes a forwarded value: the sum register for an
+operand two cycles behind, the sum taken into the fetch register for one three
+cycles behind, and a copy of the row just written for one four cycles behind,
+because the register file returns the old word when a read and a write of one
+word meet on an edge. Every select is compared a stage early. A single product
+passes the pair adder with -0 as its partner, which leaves every value,
+signed zeros included, unchanged.
+
+``ctrl_drain`` arrives with the layer's last request. That request is paired or
+held as usual, and whatever is still held enters the loop in the next cycle. A
+drain with no request releases what is held. No request may arrive after a
+drain until the owner is idle again, and an assertion holds this.
+
+``status_acc_idle`` resets to 1, falls one edge after the ``req_in`` port
+register holds an accumulate, and rises in the cycle after the edge on which
+the last write lands.
 
 A load writes ``req_in_data`` into the memory and word that ``req_in_addr``
 names. An unload reads the accumulator half row at ``req_in_addr[8:0]``,
 returns it on ``gather_out`` at the activation row's latency, and writes zero
-to it. Loads and unloads reach a slice only while no layer runs and its
+to it on the same edge as the read. Loads and unloads reach a slice only while no layer runs and its
 accumulate pipeline is idle.
 
 Top
@@ -211,16 +237,40 @@ Gradient credits
 
 Drain
   When the layer's last group has been granted, the top pulses
-  ``ctrl_drain`` in step with that group's crossbar output register, so the
-  owner sees it with the last request. The top then waits until every slice
-  reports ``status_acc_idle`` (read no earlier than four cycles after the
-  drain), and the last beat has left, before it ends the layer.
+  ``ctrl_drain`` to every slice in step with that group's crossbar output
+  register, so each owner sees it with its last request. A group with no
+  request spends one cycle at the head of the group queue, and if it is the
+  last one it still carries the drain. The top then waits until every slice
+  reports ``status_acc_idle``, read no earlier than four cycles after the
+  drain, and the last beat has left, before it ends the layer. The protocol
+  model fails with a wait of two cycles and passes with three, so four leaves
+  a cycle of margin.
+
+Layer settings
+  ``ctrl_entries`` and ``ctrl_rows`` follow ``ENTRIES`` and ``ROWS`` while no
+  layer runs and freeze on the ``START`` edge. ``ctrl_rows`` carries ``ROWS``
+  modulo 128, because a layer of 128 rows starts at row 127 like one of 0.
+  ``status_ready`` is read no earlier than four cycles after ``ctrl_start``.
+
+Counters
+  ``LAYER_CYCLES`` counts the ``clk`` edges after the ``START`` edge, up to
+  and including the edge on which the last beat moves. ``STALL_CYCLES``
+  counts the cycles of the issue phase (after every ``status_ready`` has been
+  seen) in which issue is held by the crossbar or gradient credit while
+  entries remain.
 
 Clock enables
   The top raises every ``ctrl_clock_en`` and its own stage enable while a
   layer runs, a router command is served, or the pipelines drain, and lowers
-  them when all is idle. After raising them it waits four cycles before
-  sending a start or a request, so that the gated registers see them.
+  them eight cycles after the last demand. After raising them it waits four
+  cycles before sending a start or a request, so that the gated registers see
+  them. ``STATUS.CLOCKS_ON`` shows the enable.
+
+Port budgets between the levels
+  Every slice port has a register at both ends. The top's side takes 60% of
+  the period (571 ps in ``func``) for its clock-to-output, the mismatch between
+  the slice's and the top's clocks and the spine wiring, and the slice keeps
+  952 - 571 - 30 = 351 ps for its pin-to-register or register-to-pin path.
 
 Clocks, modes and resets
 ------------------------
