@@ -124,8 +124,11 @@ to address ``ADDR + k``, wrapping within the memory. Words after the first
 ends the load there. The link accepts at most one data beat every second
 cycle, because each beat becomes two writes.
 
-An unload packet is its header alone (with ``tlast``; beats up to ``tlast``
-are otherwise discarded). The link returns ``COUNT`` beats on ``router_tx``,
+Address bits above a memory's width are ignored, and a load header that
+carries ``tlast`` writes nothing. An unload packet is its header alone, with
+``tlast``. If the header lacks ``tlast`` the unload runs first and the beats up
+to ``tlast`` are then discarded. A packet with an unknown ``CMD`` is discarded
+up to its ``tlast``, and counts as a command being served until then. The link returns ``COUNT`` beats on ``router_tx``,
 one for each accumulator row from column ``ADDR`` upward (modulo 256), sample
 0 in ``tdata[31:0]`` up to sample 3 in ``tdata[127:96]``, with ``tlast`` on
 the last. Each returned row reads zero afterwards. A count of zero returns
@@ -190,9 +193,18 @@ read, write    transfer running or a read   busy; the packet is not performed
 collect        read result waiting          done; data beat replaced; node free
 collect        read still running, or core  busy
                in reset
-collect        nothing pending              error
+collect        nothing pending, or only a   error
+               write in transfer
 none           any                          0; nothing happens
 =============  ===========================  =====================================
+
+While the core is in reset every read, write and collect answers busy, a
+collect with nothing pending included. The node is free for a new access as
+soon as a write's acknowledge arrives; a new access accepted then starts once
+the acknowledge has fallen. The node takes the beat right after a write's
+header as its data, so a master sends the two beats of a packet on
+consecutive cycles, and leaves at least one idle cycle after a ring reset
+before its first header.
 
 A write takes effect exactly once, some ring cycles after its answer. A master
 that needs the order of two accesses waits for the first: a write is complete

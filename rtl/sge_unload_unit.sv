@@ -20,9 +20,9 @@ module sge_unload_unit (
   output logic         done
 );
 
-  // Three queue entries and the output register hold the rows in flight from a
-  // row's first request to its beat leaving, which keeps rows coming at close to
-  // one every two cycles while router_tx is ready.
+  // Three queue entries and the output register hold the rows in flight. A row
+  // takes ten cycles from its first request to its credit coming back, so four rows
+  // give one row every two and a half cycles while router_tx is ready.
   localparam int QUEUE_DEPTH = 3;
   localparam int ROWS_HELD = QUEUE_DEPTH + 1;
 
