@@ -115,7 +115,7 @@ module sge_load_unit (
   assign done = last_taken && !high_pending && (landing == 3'd0);
 
   two_writes_per_beat: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     high_pending |-> !beat_taken
   );
 

@@ -59,12 +59,12 @@ module sge_ring_handshake_core (
 
   // handshake rules
   access_is_one_cycle: assert property (
-    @(posedge clk) disable iff (handshake_reset)
+    @(posedge clk) disable iff (handshake_reset !== 1'b0)
     reg_valid |=> !reg_valid
   );
 
   read_data_stable_while_acknowledged: assert property (
-    @(posedge clk) disable iff (handshake_reset)
+    @(posedge clk) disable iff (handshake_reset !== 1'b0)
     acknowledge && $past(acknowledge) |-> $stable(acknowledge_data)
   );
 

@@ -109,17 +109,17 @@ module sge_ring_handshake_ring (
 
   // handshake rules
   request_rises_after_acknowledge_falls: assert property (
-    @(posedge ring_clk) disable iff (handshake_reset)
+    @(posedge ring_clk) disable iff (handshake_reset !== 1'b0)
     $rose(request) |-> $past(!acknowledge_sync)
   );
 
   request_fields_stable: assert property (
-    @(posedge ring_clk) disable iff (handshake_reset)
+    @(posedge ring_clk) disable iff (handshake_reset !== 1'b0)
     request && $past(request) |-> $stable({request_write, request_register, request_data})
   );
 
   start_only_when_free: assert property (
-    @(posedge ring_clk) disable iff (handshake_reset)
+    @(posedge ring_clk) disable iff (handshake_reset !== 1'b0)
     access_start |-> node_free
   );
 

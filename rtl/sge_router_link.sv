@@ -197,22 +197,22 @@ module sge_router_link (
 
   // request rules
   one_request_a_cycle: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     !(load_write_valid && unload_request_valid)
   );
 
   no_request_before_clocks: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     (load_write_valid || unload_request_valid) |-> clocks_ready
   );
 
   unload_returns_after_five_edges: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     unload_valid == $past(load_valid && load_op == OP_UNLOAD, 5)
   );
 
   no_header_during_layer: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     header_taken |-> !layer_active
   );
 

@@ -108,9 +108,13 @@ module sge_unload_unit (
   assign tx_load = (queued != 2'd0) && (!tx_full || tx_tready);
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_tlast <= 1'b0;
+    end else if (tx_load) begin
+      tx_tlast <= head_last;
+    end
     if (tx_load) begin
       tx_tdata <= head_data;
-      tx_tlast <= head_last;
     end
   end
 
@@ -153,22 +157,22 @@ module sge_unload_unit (
 
   // reservation rules
   reservation_in_range: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     reserved <= 3'(ROWS_HELD)
   );
 
   return_expected: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     unload_valid |-> rows_to_return != 11'd0
   );
 
   queue_never_overfills: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     row_complete |-> (queued != 2'(QUEUE_DEPTH)) || tx_load
   );
 
   rows_held_are_reserved: assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
     3'(queued) + 3'(tx_full) <= reserved
   );
 

@@ -70,12 +70,19 @@ module sge_wgrad_link
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (rst) begin
+      wgrad_tkeep <= '0;
+      wgrad_tlast <= 1'b0;
+    end else if (take) begin
       for (int slice = 0; slice < SGE_SLICES; slice++) begin
-        wgrad_tdata[32*slice +: 32] <= head_null[slice] ? 32'd0 : head_data[slice];
         wgrad_tkeep[4*slice +: 4] <= head_null[slice] ? 4'b0000 : 4'b1111;
       end
       wgrad_tlast <= (beat_count == entries - 1'b1);
+    end
+    if (take) begin
+      for (int slice = 0; slice < SGE_SLICES; slice++) begin
+        wgrad_tdata[32*slice +: 32] <= head_null[slice] ? 32'd0 : head_data[slice];
+      end
     end
   end
 
