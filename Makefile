@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: all model bench ci signoff clean
 
