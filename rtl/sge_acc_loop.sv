@@ -20,6 +20,18 @@ module sge_acc_loop
   output logic         busy
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Stages of an operand emitted in cycle e: fetch (e+1), align (e+2), norm (e+3), write (e+4).
   // Its read is sampled at the end of e, and the write of an operand d cycles ahead lands at the end
   // of e-d+4. So d >= 5 reads the bank, d = 4 takes the row just written, d = 3 the sum register at
@@ -145,16 +157,16 @@ module sge_acc_loop
   assign busy = fetch_valid || align_valid || norm_valid;
 
   // operands to one column at least two cycles apart
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     align_valid && norm_valid |-> align_column != norm_column);
 
   // host access only while the loop is empty
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     host_read || host_write |-> !(holding || fetch_valid || align_valid || norm_valid || write_valid));
 
   // emissions take the held product
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     emit_valid |-> holding);
 
 endmodule

@@ -19,6 +19,18 @@ module sge_acc_pair
   output logic         busy
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic         arrival_valid;
   logic         arrival_drain;
   logic         arrival_pairs;
@@ -106,10 +118,10 @@ module sge_acc_pair
   assign busy = arrival_valid || held_valid;
 
   // no arrival behind a drain
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     arrival_valid |-> !(held_valid && held_closed));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     arrival_pairs |-> arrival_valid && held_valid && (arrival_column == held_column));
 
 endmodule

@@ -18,6 +18,18 @@ module sge_gather_xbar
   output logic [63:0]                 unload_data
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Edges from the request crossbar output to the owner's gather_out
   localparam int SELECT_DELAY = 3;
 
@@ -77,11 +89,11 @@ module sge_gather_xbar
   end
 
   // Every grant gets its row back, and no row comes unasked
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) select_valid_now == gather_out_valid);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) select_valid_now == gather_out_valid);
 
   // Grant codes stay within the destinations
   for (genvar owner = 0; owner < SGE_SLICES; owner++) begin : g_code_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) select_valid_now[owner] |-> (select_source_now[owner] < 4'(DESTINATIONS)));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) select_valid_now[owner] |-> (select_source_now[owner] < 4'(DESTINATIONS)));
   end
 
 endmodule

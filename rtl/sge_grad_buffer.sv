@@ -12,6 +12,18 @@ module sge_grad_buffer (
   output logic [31:0] grad_data
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import sge_pkg::*;
 
   localparam int DEPTH = SGE_GRAD_LIMIT;
@@ -89,9 +101,9 @@ module sge_grad_buffer (
   end
 
   // invariants
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     result_valid |-> count < COUNT_BITS'(DEPTH) || send);
-  credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  credit_bound: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     credits <= CREDIT_BITS'(SGE_GRAD_CREDITS));
 
 endmodule

@@ -29,6 +29,18 @@ module sge_issue_ctrl
   output logic [6:0]            ctrl_rows
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Cycles from ctrl_start before status_ready is trusted, and from
   // ctrl_drain before status_acc_idle is; both cover the slice and top
   // port registers.
@@ -211,9 +223,9 @@ module sge_issue_ctrl
   end
 
   // Credit bounds
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) groups_in_flight <= GROUP_COUNT_BITS'(SGE_XBAR_GROUPS));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) grads_in_flight <= GRAD_COUNT_BITS'(SGE_GRAD_LIMIT));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) group_leave |-> (groups_in_flight != '0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_sent |-> (grads_in_flight != '0));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) groups_in_flight <= GROUP_COUNT_BITS'(SGE_XBAR_GROUPS));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) grads_in_flight <= GRAD_COUNT_BITS'(SGE_GRAD_LIMIT));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) group_leave |-> (groups_in_flight != '0));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) beat_sent |-> (grads_in_flight != '0));
 
 endmodule

@@ -21,6 +21,18 @@ module sge_load_unit (
   output logic         done
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import sge_pkg::*;
 
   // write reaches the slice memory this many cycles after load_valid
@@ -115,7 +127,7 @@ module sge_load_unit (
   assign done = last_taken && !high_pending && (landing == 3'd0);
 
   two_writes_per_beat: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     high_pending |-> !beat_taken
   );
 

@@ -16,6 +16,18 @@ module sge_outstanding (
   output logic [63:0] lane_activation
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import sge_pkg::*;
 
   // The top holds at most SGE_XBAR_GROUPS groups that are not yet granted, and it grants
@@ -111,9 +123,9 @@ module sge_outstanding (
   end
 
   // invariants
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     store_write |-> store_count < COUNT_BITS'(STORE) || store_read);
-  return_meets_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  return_meets_head: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     gather_valid_q |-> head_valid && !head_null);
 
 endmodule

@@ -22,6 +22,18 @@ module sge_owner
   output logic [63:0] load_data
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic         request_valid;
   logic [1:0]   request_op;
   logic [10:0]  request_address;
@@ -152,11 +164,11 @@ module sge_owner
   end
 
   // Operation 3 does not exist. It does nothing here, and this flags it.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     request_valid |-> request_op != 2'd3);
 
   // loads and unloads only while idle
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     load || unload |-> status_acc_idle && !pair_busy);
 
 endmodule

@@ -25,6 +25,18 @@ module sge_replay (
   output logic        status_ready
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import sge_pkg::*;
 
   logic [10:0] entry_pointer;
@@ -148,7 +160,7 @@ module sge_replay (
   // round trip: the entry read at edge 0 is on req_out at edge 1, from either half
   for (genvar m = 0; m < 2; m++) begin : g_round_trip
     for (genvar h = 0; h < 2; h++) begin : g_half
-      entry_on_req_out: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      entry_on_req_out: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
         read_valid && read_macro == 1'(m) && read_half == 1'(h)
         |=> req_out_valid == !$past(index_word[m][32*h+28])
             && req_out_weight == $past(index_word[m][32*h+:16])
@@ -157,8 +169,8 @@ module sge_replay (
     end
   end
 
-  read_follows_issue: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |=> read_valid);
-  issue_while_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> primed && !layer_done);
-  load_between_layers: assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid |-> layer_done);
+  read_follows_issue: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) issue |=> read_valid);
+  issue_while_ready: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) issue |-> primed && !layer_done);
+  load_between_layers: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) load_valid |-> layer_done);
 
 endmodule

@@ -32,6 +32,18 @@ module sge_req_xbar
   output logic [SGE_SLICES-1:0][3:0]       grant_source
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Source number of the router link
   localparam logic [3:0] LOAD_SOURCE = 4'(SGE_SLICES);
 
@@ -210,11 +222,11 @@ module sge_req_xbar
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(column_grants));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) $onehot0(column_grants));
   end
 
   // Loads come only while no group is in flight
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_valid |-> !head_present && (issue_delay == '0));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) load_valid |-> !head_present && (issue_delay == '0));
 
   // A group with one request for each owner leaves the input stage at once
   logic [SGE_SLICES-1:0] owner_free;
@@ -228,9 +240,9 @@ module sge_req_xbar
       end
     end
 
-    assign owner_free[owner] = $onehot0(owner_targets);
+    assign owner_free[owner] = (owner_targets & (owner_targets - 1'b1)) == '0;
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (in_group && queue_empty && (&owner_free)) |-> group_leave);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) (in_group && queue_empty && (&owner_free)) |-> group_leave);
 
 endmodule

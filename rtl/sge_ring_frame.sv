@@ -37,6 +37,7 @@ module sge_ring_frame (
   logic replace_data;
 
   logic        is_header;
+  logic        drop_data;
   logic [1:0]  op;
   logic [16:0] hop;
   logic        addressed;
@@ -98,13 +99,24 @@ module sge_ring_frame (
   end
 
   // beat tracking
+  // Beats are still tracked in reset, so that a packet whose header comes in
+  // the last cycle of a reset is dropped whole instead of leaving its data beat
+  // to be read as a header downstream. An idle cycle in reset clears the phase.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (ring_reset && !ring_in_valid) begin
       data_beat_next <= 1'b0;
-      replace_data <= 1'b0;
     end else begin
       data_beat_next <= is_header;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      replace_data <= 1'b0;
+      drop_data <= is_header;
+    end else begin
       replace_data <= result_collected;
+      drop_data <= 1'b0;
     end
   end
 
@@ -113,7 +125,7 @@ module sge_ring_frame (
     if (ring_reset) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && !drop_data;
     end
   end
 

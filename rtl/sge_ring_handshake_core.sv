@@ -18,6 +18,18 @@ module sge_ring_handshake_core (
   input  logic [31:0] reg_rdata
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (handshake_reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic request_sync;
 
   sge_sync u_request_sync (
@@ -59,12 +71,12 @@ module sge_ring_handshake_core (
 
   // handshake rules
   access_is_one_cycle: assert property (
-    @(posedge clk) disable iff (handshake_reset !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || handshake_reset !== 1'b0)
     reg_valid |=> !reg_valid
   );
 
   read_data_stable_while_acknowledged: assert property (
-    @(posedge clk) disable iff (handshake_reset !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || handshake_reset !== 1'b0)
     acknowledge && $past(acknowledge) |-> $stable(acknowledge_data)
   );
 

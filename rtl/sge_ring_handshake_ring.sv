@@ -22,6 +22,18 @@ module sge_ring_handshake_ring (
   input  logic [31:0] acknowledge_data
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge ring_clk) begin
+    if (handshake_reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     FREE,
     STARTING,
@@ -109,17 +121,17 @@ module sge_ring_handshake_ring (
 
   // handshake rules
   request_rises_after_acknowledge_falls: assert property (
-    @(posedge ring_clk) disable iff (handshake_reset !== 1'b0)
+    @(posedge ring_clk) disable iff (!checks_armed || handshake_reset !== 1'b0)
     $rose(request) |-> $past(!acknowledge_sync)
   );
 
   request_fields_stable: assert property (
-    @(posedge ring_clk) disable iff (handshake_reset !== 1'b0)
+    @(posedge ring_clk) disable iff (!checks_armed || handshake_reset !== 1'b0)
     request && $past(request) |-> $stable({request_write, request_register, request_data})
   );
 
   start_only_when_free: assert property (
-    @(posedge ring_clk) disable iff (handshake_reset !== 1'b0)
+    @(posedge ring_clk) disable iff (!checks_armed || handshake_reset !== 1'b0)
     access_start |-> node_free
   );
 

@@ -26,6 +26,18 @@ module sge_router_link (
   input  logic [63:0]  unload_data
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   import sge_pkg::*;
 
   localparam logic [3:0] CMD_LOAD = 4'd1;
@@ -197,22 +209,22 @@ module sge_router_link (
 
   // request rules
   one_request_a_cycle: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     !(load_write_valid && unload_request_valid)
   );
 
   no_request_before_clocks: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     (load_write_valid || unload_request_valid) |-> clocks_ready
   );
 
   unload_returns_after_five_edges: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     unload_valid == $past(load_valid && load_op == OP_UNLOAD, 5)
   );
 
   no_header_during_layer: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     header_taken |-> !layer_active
   );
 

@@ -19,6 +19,18 @@ module sge_row_queue #(
   output logic        full
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [6:0]            fetch_row;
@@ -82,7 +94,7 @@ module sge_row_queue #(
   assign full = count == COUNT_BITS'(DEPTH);
 
   // invariants
-  head_present: assert property (@(posedge clk) disable iff (rst !== 1'b0) advance |-> count != '0);
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved <= COUNT_BITS'(DEPTH));
+  head_present: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) advance |-> count != '0);
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) reserved <= COUNT_BITS'(DEPTH));
 
 endmodule

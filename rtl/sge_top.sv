@@ -35,6 +35,18 @@ module sge_top
   output logic [67:0]  scan_out
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (core_rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Resets and clocks
   logic                        core_rst;
   logic [SGE_SLICES-1:0]       slice_rst_n;
@@ -567,8 +579,8 @@ module sge_top
         end
       end
 
-      assert property (@(posedge clk) disable iff (core_rst !== 1'b0) grant_delay[2] |-> gather_out_valid[owner]);
-      assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+      assert property (@(posedge clk) disable iff (!checks_armed || core_rst !== 1'b0) grant_delay[2] |-> gather_out_valid[owner]);
+      assert property (@(posedge clk) disable iff (!checks_armed || core_rst !== 1'b0)
         grant_delay[3] |-> gather_in_valid[source] && (gather_in_data[source] === $past(gather_out_data[owner])));
     end
   end

@@ -15,6 +15,18 @@ module sge_top_grad_queue
   output logic        grad_credit
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = SGE_GRAD_CREDITS;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -93,7 +105,7 @@ module sge_top_grad_queue
   end
 
   // The slice never sends more than its credits
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) landing_valid |-> (count < COUNT_BITS'(DEPTH)) || pop);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> ready);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) landing_valid |-> (count < COUNT_BITS'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) pop |-> ready);
 
 endmodule

@@ -20,6 +20,18 @@ module sge_unload_unit (
   output logic         done
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Three queue entries and the output register hold the rows in flight. A row
   // takes ten cycles from its first request to its credit coming back, so four rows
   // give one row every two and a half cycles while router_tx is ready.
@@ -157,22 +169,22 @@ module sge_unload_unit (
 
   // reservation rules
   reservation_in_range: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     reserved <= 3'(ROWS_HELD)
   );
 
   return_expected: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     unload_valid |-> rows_to_return != 11'd0
   );
 
   queue_never_overfills: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     row_complete |-> (queued != 2'(QUEUE_DEPTH)) || tx_load
   );
 
   rows_held_are_reserved: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (!checks_armed || rst !== 1'b0)
     3'(queued) + 3'(tx_full) <= reserved
   );
 

@@ -24,6 +24,18 @@ module sge_wgrad_link
   output logic                          last_beat
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [SGE_SLICES-1:0]       queue_ready;
   logic [SGE_SLICES-1:0]       head_null;
   logic [SGE_SLICES-1:0][31:0] head_data;
@@ -90,6 +102,6 @@ module sge_wgrad_link
   assign last_beat = beat_sent && wgrad_tlast;
 
   // No beat beyond the layer
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> (beat_count < entries));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) take |-> (beat_count < entries));
 
 endmodule

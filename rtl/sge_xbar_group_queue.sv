@@ -19,6 +19,18 @@ module sge_xbar_group_queue #(
   output logic                  empty
 );
 
+  // Assertions arm at the first reset, because a random start state may break
+  // any invariant before it. This register feeds nothing but assertions.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -90,10 +102,10 @@ module sge_xbar_group_queue #(
   end
 
   // Queue bounds
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) write |-> (count < COUNT_BITS'(DEPTH)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> write);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> !empty);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= COUNT_BITS'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !empty |-> (head_copy == entry_data[read_pointer][HEAD_WIDTH-1:0]));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) write |-> (count < COUNT_BITS'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) push |-> write);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) pop |-> !empty);
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) count <= COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) !empty |-> (head_copy == entry_data[read_pointer][HEAD_WIDTH-1:0]));
 
 endmodule
