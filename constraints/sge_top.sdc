@@ -45,8 +45,8 @@ if {$top_mode eq "func"} {
 }
 
 # Drive and load
-set top_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $top_inputs
+# Every input, the two clocks included, is driven by a BUFx4 of the tile.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

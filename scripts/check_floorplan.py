@@ -48,11 +48,36 @@ LEVELS = {
         "settings": {
             "MIN_ROUTING_LAYER": "M2",
             "MAX_ROUTING_LAYER": "M6",
-            "MIN_CLK_ROUTING_LAYER": "M4",
+            "MIN_CLK_ROUTING_LAYER": "M5",
         },
         "supply_pin_layers": {"M6"},
         "signal_pin_layers": {"M4", "M5"},
         "clock_wire_layer": "M5",
+    },
+    "top": {
+        "aspect": (1.6, 0.01),
+        "channel_max_um": 12.0,
+        "slice_master": "sge_slice",
+        # bottom row R0 with its port edge north, top row flipped (MX)
+        "slices": {f"u_slice{k}": ("N" if k < 4 else "FS", "bottom" if k < 4 else "top") for k in range(8)},
+        "pin_edges": [
+            (r"^router_", "W"),
+            (r"^wgrad_", "E"),
+            (r"^(ring_|clk$|rst_n$|scan_en$)", "N"),
+            (r"^scan_(in|out)\[6[4-7]\]$", "N"),
+        ],
+        "chains": 4,
+        "chain_first": 64,
+        # chain 67 holds the ring node's registers alone, so it is short by design
+        "chain_balance": 100.0,
+        "scan_in": "scan_in[{}]",
+        "scan_out": "scan_out[{}]",
+        "scan_enable": "scan_en",
+        "synchronizer_first_stage": r"(^|[./])meta(\[[0-9]+\])?($|[$/])",
+        "settings": {
+            "MIN_ROUTING_LAYER": "M2",
+            "MAX_ROUTING_LAYER": "M7",
+        },
     },
 }
 
@@ -336,7 +361,7 @@ def check_chains(design, expect, result):
     scan_flops = {n for n, c in components.items() if c[0].startswith("SDF")}
     seen = set()
     lengths = []
-    for chain in range(expect["chains"]):
+    for chain in range(expect.get("chain_first", 0), expect.get("chain_first", 0) + expect["chains"]):
         port_in = expect["scan_in"].format(chain)
         port_out = expect["scan_out"].format(chain)
         net = by_term.get(("PIN", port_in))
@@ -389,17 +414,93 @@ def check_settings(settings, flow_dir, expect, result):
                  f"clock wires estimated on {expect['clock_wire_layer']}")
 
 
+def check_top(design, expect, result):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect, tolerance = expect["aspect"]
+    result.check(abs(width / height - aspect) <= tolerance * aspect,
+                 f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (wider than tall, {aspect})")
+    lef = expect["slice_lef"]
+    size = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["SIZE"]:
+                size = (float(words[1]), float(words[3]))
+                break
+    if size is None:
+        raise SystemExit(f"check_floorplan: no SIZE in {lef}")
+    boxes = {}
+    for name, (orient, row) in expect["slices"].items():
+        component = design["components"].get(name)
+        result.check(component is not None and component[0] == expect["slice_master"], f"{name} is a placed {expect['slice_master']}")
+        if component is None:
+            continue
+        _, x, y, placed = component
+        result.check(placed == orient, f"{name} orientation {placed}, expected {orient} ({row} row)")
+        boxes[name] = (x, y, x + size[0], y + size[1], row)
+    if len(boxes) == len(expect["slices"]):
+        bottom = sorted((b for b in boxes.values() if b[4] == "bottom"), key=lambda b: b[0])
+        top = sorted((b for b in boxes.values() if b[4] == "top"), key=lambda b: b[0])
+        gaps = []
+        for row in (bottom, top):
+            gaps.append(row[0][0] - die[0])
+            gaps.append(die[2] - row[-1][2])
+            gaps += [row[k + 1][0] - row[k][2] for k in range(len(row) - 1)]
+        gaps += [b[1] - die[1] for b in bottom] + [die[3] - b[3] for b in top]
+        result.check(min(gaps) >= 0 and max(gaps) <= expect["channel_max_um"],
+                     f"plain channels {min(gaps):.2f} to {max(gaps):.2f} um (at most {expect['channel_max_um']})")
+        spine = min(b[1] for b in top) - max(b[3] for b in bottom)
+        result.check(spine > 0, f"spine {spine:.2f} um between the rows")
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        edge = edge_of(pin["x"], pin["y"], die)
+        for pattern, wanted in expect["pin_edges"]:
+            if re.search(pattern, name):
+                if edge != wanted:
+                    wrong.append(f"{name}@{edge}")
+                break
+        else:
+            match = re.match(r"^scan_(in|out)\[(\d+)\]$", name)
+            if not match:
+                wrong.append(f"{name}@unexpected")
+                continue
+            wanted = "S" if int(match.group(2)) < 32 else "N"
+            if edge != wanted:
+                wrong.append(f"{name}@{edge}")
+    result.check(not wrong, f"ports on their edges, slice scan beside each slice's far edge ({len(wrong)} wrong: {wrong[:4]})")
+    layers = {pin["layer"] for pin in design["pins"].values()}
+    result.check(not layers & {"M8", "M9"} or all(p["use"] in ("POWER", "GROUND") for p in design["pins"].values() if p["layer"] in ("M8", "M9")),
+                 "no signal pin on M8 or M9")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--slice-lef", default="build/slice/abstract/sge_slice.lef")
     args = parser.parse_args()
     expect = LEVELS[args.level]
 
     sizes = read_lef_sizes()
     design = read_def(args.def_file)
     settings = read_settings(args.config)
+    if args.level == "top":
+        expect["slice_lef"] = args.slice_lef
+        result = Result()
+        print(f"check_floorplan: {args.level}, {args.def_file}")
+        check_top(design, expect, result)
+        check_chains(design, expect, result)
+        for key, value in expect["settings"].items():
+            result.check(settings.get(key) == value, f"{key} = {settings.get(key)}, expected {value}")
+        if result.failures:
+            print(f"check_floorplan: FAIL, {len(result.failures)} of {len(result.failures) + result.passes} checks")
+            return 1
+        print(f"check_floorplan: PASS, {result.passes} checks")
+        return 0
     if "CORE_AREA" not in settings:
         raise SystemExit(f"check_floorplan: {args.config} sets no CORE_AREA")
     design["core"] = [float(v) for v in settings["CORE_AREA"].split()]

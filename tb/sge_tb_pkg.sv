@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Bench helpers: failure log, random source, packet encoders and layer schedules
+// Bench utilities: failure log, random source, packet encoders and layer schedules
 package sge_tb_pkg;
 
   import sge_model_pkg::*;

@@ -1,4 +1,4 @@
-# Abstract of a placed level: LEF and the Liberty view of one corner
+# Abstract of a level: LEF and the Liberty view of one corner
 #
 # Each corner is written in a session of its own, because with several corners
 # loaded every view takes the slow clock-to-output. The constraints are read
@@ -8,9 +8,22 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DESIGN_DB)
-read_sdc $::env(SDC_IN)
-source $::env(LAYER_RC)
-estimate_parasitics -placement
+
+# A routed level is timed with its built tree and extracted wires
+if {[info exists ::env(RCX_RULES)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_IN)
+  set_propagated_clock [all_clocks]
+  source $::env(LAYER_RC)
+  set parasitics [file rootname $::env(DESIGN_DB)]_$::env(VIEW_CORNER).spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $parasitics
+  read_spef $parasitics
+} else {
+  read_sdc $::env(SDC_IN)
+  source $::env(LAYER_RC)
+  estimate_parasitics -placement
+}
 
 set top $::env(LEVEL_TOP)
 set corner $::env(VIEW_CORNER)

@@ -21,9 +21,18 @@ proc slice_columns {block} {
   set free [expr {$core_right - $core_left - 2 * $ram_width - $regfile_width}]
   set inner_left [expr {$core_left + $ram_width + $free * $::requester_share}]
 
-  # Keep the column on the placement site grid
-  set site [expr {0.054}]
-  set inner_left [expr {round($inner_left / $site) * $site}]
-  set inner_column [list $inner_left [expr {$inner_left + $ram_width}]]
+  # Mirror the east column's pin offset from the M3 tracks
+  # The inner column is mirrored (MY), so its pins lie on its right edge. With
+  # that edge on the site grid, the tracks fell 7 nm inside and 29 nm outside
+  # the pin tips, against 17 nm inside at the unmirrored east column, and the
+  # router left over 100 M4 spacing and V3 cut markers along the regfile's
+  # 144 nm pin pitch. The right edge is therefore placed so that a track lies
+  # as far inside its pins as at the east column.
+  set pitch 0.036
+  set offset 0.009
+  set inside [expr {$pitch - fmod([lindex $outer_column 0] - $offset, $pitch)}]
+  set tracks [expr {ceil(($inner_left + $ram_width - $offset - $inside) / $pitch)}]
+  set inner_right [expr {round(($tracks * $pitch + $offset + $inside) * 1000) / 1000.0}]
+  set inner_column [list [expr {$inner_right - $ram_width}] $inner_right]
   return [list $requester_column $inner_column $outer_column]
 }

@@ -31,7 +31,7 @@ export CORE_AREA = 1.08 1.08 126.36 106.92
 # Layers
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
@@ -52,3 +52,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT  = 100
 export SKIP_LAST_GASP   = 1
+
+# Corners
+# Repair sees the slow and the fast corner together, with the SRAM views in
+# both. Hold is repaired 10 ps past zero, because the SRAM inputs need 50 ps
+# of hold and their margin shrinks between global-route estimates and
+# extraction.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Port budgets count from the built tree, so the constraints are read again
+# after it and timing is repaired there instead of in the stock step.
+export SLICE_SDC = constraints/sge_slice.sdc
+export PRE_CTS_TCL  = $(SLICE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+# The router's last markers are mended on the routed database before fill.
+export PRE_FILLCELL_TCL = tools/routed_eco.tcl

@@ -39,12 +39,24 @@ if {[llength $index_lists] != 2 || [llength $activation] != 1 || [llength $outpu
 }
 puts "macro_place: index lists $index_lists, activation $activation, rows $output_rows, accumulators $accumulators"
 
+# Gap between stacked macros
+# An SRAM's lowest pin lies 48 nm above its bottom edge, and the macro below
+# blocks M4 right up to its top edge. Abutted, the router left M4 spacing
+# markers at the index lists' first pins. The requester column has 0.24 um to
+# spare over its three macros, which gives two gaps of 0.12 um.
+set ::macro_gap 0.12
+
 # Stack macros downward from y with their left edges at x; returns the new bottom
 proc place_column {block names x y orientation} {
   set dbu [$block getDbUnitsPerMicron]
+  set first 1
   foreach name $names {
     set inst [$block findInst $name]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    if {!$first} {
+      set y [expr {$y - $::macro_gap}]
+    }
+    set first 0
     set y [expr {$y - $height}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
@@ -62,7 +74,8 @@ place_column $block [list $output_rows [lindex $index_lists 1] [lindex $index_li
 # Inner owner column: activation bank, then accumulator 3 flush right so that
 # its pins line the owner region too
 set bottom [place_column $block $activation [lindex $inner_column 0] $core_top MY]
-place_column $block [list [lindex $accumulators 3]] [expr {[lindex $inner_column 1] - $regfile_width}] $bottom MY
+place_column $block [list [lindex $accumulators 3]] [expr {[lindex $inner_column 1] - $regfile_width}] \
+  [expr {$bottom - $::macro_gap}] MY
 
 # Outer owner column: accumulators 0, 1 and 2
 place_column $block [lrange $accumulators 0 2] [lindex $outer_column 0] $core_top R0

@@ -1,0 +1,4 @@
+# M8 and M9 get the extraction rules' resistance, which the platform leaves at
+# zero, so that the drop analysis of the final report can run
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
