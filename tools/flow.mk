@@ -59,12 +59,88 @@ $(1)_ORFS = $(PIN_CPUS) $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
+# The flow does not follow the hook scripts of the tree and fill stages, so a
+# changed hook removes its stage's databases and the flow makes them again.
+$$($(1)_WORK)/cts.hooks: $$($(1)_CTS_HOOKS)
+	mkdir -p $$(@D)
+	rm -f $$($(1)_RESULTS)/4_*
+	touch $$@
+$$($(1)_WORK)/fill.hooks: $$($(1)_FILL_HOOKS)
+	mkdir -p $$(@D)
+	rm -f $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*
+	touch $$@
+$(1)_STAGE_INPUTS = $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc \
+  $$($(1)_WORK)/cts.hooks $$($(1)_WORK)/fill.hooks
+
 # Layout, one database per stage; make restarts from the stage that changed
-.PHONY: $(1)-floorplan $(1)-place
-$(1)-floorplan: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish
+$(1)-floorplan: $$($(1)_STAGE_INPUTS)
 	$$($(1)_ORFS) floorplan
-$(1)-place: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
+$(1)-place: $$($(1)_STAGE_INPUTS)
 	$$($(1)_ORFS) place
+$(1)-cts: $$($(1)_STAGE_INPUTS)
+	$$($(1)_ORFS) cts
+$(1)-grt: $$($(1)_STAGE_INPUTS)
+	$$($(1)_ORFS) grt
+$(1)-route: $$($(1)_STAGE_INPUTS)
+	$$($(1)_ORFS) route
+
+# Final report, DEF and merged GDS
+$(1)-finish: $$($(1)_STAGE_INPUTS)
+	$$($(1)_ORFS) finish
+
+# Final DEF and GDS at the paths that sign-off names, and their picture
+.PHONY: $(1)-final
+$(1)-final: $(1)-finish
+	cp -u $$($(1)_RESULTS)/6_final.def $$($(1)_WORK)/final.def
+	cp -u $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds
+	QT_QPA_PLATFORM=offscreen DEF_IN=$$($(1)_WORK)/final.def IMAGE_OUT=$$($(1)_WORK)/final.png \
+	  $(PIN_CPUS) $(VIEW_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/image.tcl > $$($(1)_WORK)/final_image.log 2>&1 \
+	  || { tail -5 $$($(1)_WORK)/final_image.log; exit 1; }
+	ls -l $$($(1)_WORK)/final.def $$($(1)_WORK)/final.gds $$($(1)_WORK)/final.png
+
+# Routed timing at both corners, end of life and fresh, on extracted wires
+.PHONY: $(1)-timing $(1)-clock-report $(1)-clock-layers
+$(1)-timing: $$($(1)_RESULTS)/6_final.odb
+	for pair in slow:WC fast:BC; do \
+	  corner=$$$${pair%%:*}; \
+	  libs="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-$$$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  macros="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
+	  for grade in eol fresh; do \
+	    LIB_FILES="$$$$libs $$$$macros" DESIGN_DB=$$< SDC_IN=$$($(1)_SDC) LAYER_RC=$$(dir $$($(1)_CONFIG))layer_rc.tcl \
+	    RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    SGE_GRADE=$$$$grade SIGNOFF_MODE=func VIEW_CORNER=$$$$corner $(PIN_CPUS) $(LAYOUT_TOOL) -exit \
+	    -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/report_routed.tcl > $$($(1)_WORK)/routed_$$$${corner}_$$$$grade.rpt 2>&1 || exit 1; \
+	    echo "$$$$corner $$$$grade"; grep -E "^(wns|tns|worst slack|Design area)" $$($(1)_WORK)/routed_$$$${corner}_$$$$grade.rpt; \
+	  done; \
+	done
+
+# Clock latency, skew and port registers at both corners, end of life
+$(1)-clock-report: $$($(1)_RESULTS)/6_final.odb
+	for pair in slow:WC fast:BC; do \
+	  corner=$$$${pair%%:*}; \
+	  libs="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-$$$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  macros="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
+	  LIB_FILES="$$$$libs $$$$macros" DESIGN_DB=$$< SDC_IN=$$($(1)_SDC) LAYER_RC=$$(dir $$($(1)_CONFIG))layer_rc.tcl \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  VIEW_CORNER=$$$$corner $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) \
+	  $(LAYOUT_SCRIPTS)/report_clock.tcl > $$($(1)_WORK)/clock_$$$$corner.rpt 2>&1 || exit 1; \
+	  grep -E "^(==|insertion|registers|gated|ungated|port registers)" $$($(1)_WORK)/clock_$$$$corner.rpt; \
+	done
+
+# Clock nets above the last buffer level stay on the trunk layers
+.PHONY: $(1)-clock-layers-selftest
+$(1)-clock-layers: $$($(1)_WORK)/final.def
+	$(PYTHON) scripts/check_clock_layers.py --def $$< --layers M5 M6
+
+# Bad input: the same layout with every M5 wire moved to M3
+$(1)-clock-layers-selftest: $$($(1)_WORK)/final.def
+	sed -E 's/^( *(\+ ROUTED|NEW)) M5( |$$$$)/\1 M3\3/' $$< > $$($(1)_WORK)/clock_layers_bad.def
+	@if $(PYTHON) scripts/check_clock_layers.py --def $$($(1)_WORK)/clock_layers_bad.def --layers M5 M6 \
+	  > $$($(1)_WORK)/clock_layers_bad.log; then \
+	  echo "FAIL clock layer self-test: a trunk moved to M3 passed"; exit 1; fi
+	@grep "FAIL" $$($(1)_WORK)/clock_layers_bad.log | head -5
+	@echo "PASS clock layer self-test: the trunk moved to M3 fails"
 
 # Placed timing at end of life and fresh, area and threshold mix
 .PHONY: $(1)-report
@@ -87,8 +163,9 @@ $(1)-image: $$($(1)_WORK)/placed.png
 $$($(1)_WORK)/placed.png: $$($(1)_WORK)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF_IN=$$< IMAGE_OUT=$$@ $(VIEW_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/image.tcl
 
-# Abstract: LEF and one Liberty view per corner, each corner in a session of its own
-$(1)-abstract: $$($(1)_RESULTS)/3_place.odb
+# Abstract of the routed level: LEF and one Liberty view per corner, each
+# corner in a session of its own
+$(1)-abstract: $$($(1)_RESULTS)/6_final.odb
 	mkdir -p $$($(1)_WORK)/abstract
 	macros="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
 	for pair in slow:WC typical:TC fast:BC; do \
@@ -96,6 +173,7 @@ $(1)-abstract: $$($(1)_RESULTS)/3_place.odb
 	  libs="$$$$($$(subst $(PIN_CPUS) ,,$$($(1)_ORFS)) print-$$$${pair##*:}_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	  LIB_FILES="$$$$libs $$$$macros" DESIGN_DB=$$< SDC_IN=$$($(1)_SDC) VIEW_CORNER=$$$$corner \
 	  ABSTRACT_DIR=$$($(1)_WORK)/abstract LAYER_RC=$$(dir $$($(1)_CONFIG))layer_rc.tcl \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=1 LEVEL_TOP=$$($(1)_TOP) \
 	  $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/abstract.tcl \
 	  > $$($(1)_WORK)/abstract/$$$$corner.log 2>&1 || { tail -20 $$($(1)_WORK)/abstract/$$$$corner.log; exit 1; }; \
@@ -122,5 +200,23 @@ slice_LIBDIRS = rtl
 slice_SDC    = constraints/sge_slice.sdc
 slice_CONFIG = flow/sge_slice/config.mk
 slice_WORK   = build/slice
+slice_CTS_HOOKS    = flow/sge_slice/cts_pre.tcl flow/sge_slice/cts_post.tcl
+slice_FILL_HOOKS   = tools/routed_eco.tcl
 
 $(eval $(call level_flow,slice))
+
+# Top, with the eight slices as hardened blocks timed by their slow view
+top_TOP        = sge_top
+top_RTL        = rtl/sge_pkg.sv $(filter-out rtl/sge_pkg.sv,$(wildcard rtl/*_pkg.sv)) rtl/sge_top.sv
+top_LIBDIRS    = rtl
+top_SDC        = constraints/sge_top.sdc
+top_CONFIG     = flow/sge_top/config.mk
+top_WORK       = build/topflow
+top_BLACKBOXES = sge_slice
+top_LIBS       = build/slice/abstract/sge_slice_slow.lib
+
+$(eval $(call level_flow,top))
+
+# The top is synthesized and laid out against the routed slice's views
+$(top_LIBS) build/slice/abstract/sge_slice.lef:
+	$(MAKE) --no-print-directory slice-abstract
