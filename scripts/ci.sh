@@ -36,15 +36,23 @@ checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
 step top_function signoff run signoff/sge_top.toml --only "$checks" --out build/ci/top_function
 step slice_function signoff run signoff/sge_slice.toml --only "$checks" --out build/ci/slice_function
 
-# Slice layout
-step slice_layout make slice-place slice-report slice-def
+# Slice layout through routing, fill and its views
+step slice_layout make slice-final slice-abstract slice-report slice-def
 step slice_floorplan make slice-check
+step slice_clock_layers make slice-clock-layers
 step slice_early make slice-early
+step slice_equivalence make slice-equiv
 
-# Top layout
+# Top layout, as far as it goes
 step top_layout make top-place top-report top-def
 step top_floorplan make top-check
 step top_early make top-early
+step top_equivalence make top-equiv
+
+# Own checks: reset from an unknown state, scan shift, threshold and hold-buffer mix
+step reset_xcheck make xcheck
+step slice_scan_shift make scan-slice
+step slice_cell_mix make cell-mix-slice
 
 echo "ci: $listed listed misses"
 echo "$passed passed, $failed failed"

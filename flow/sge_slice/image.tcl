@@ -6,9 +6,16 @@ foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5
               fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
   read_lef $lef_dir/$name.lef
 }
+foreach lef [split [expr {[info exists ::env(IMAGE_LEFS)] ? $::env(IMAGE_LEFS) : ""}]] {
+  read_lef $lef
+}
 read_def $::env(DEF_IN)
 
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_OUT)

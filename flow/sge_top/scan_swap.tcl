@@ -1,5 +1,7 @@
 # Scan flops for the top's own registers: every DFFHQN becomes the SDFH of
-# the same drive, with SE on scan_en and SI left open until the stitch
+# the same drive, with SE on scan_en and SI left open until the stitch.
+# Synchronizer first stages (register meta of sge_sync) stay plain flops, so
+# that no chain can hold or end on one.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,9 +11,15 @@ if {$scan_enable eq "NULL"} {
 }
 
 set swapped 0
+set kept 0
+set synchronizer {(^|[./])meta(\[[0-9]+\])?($|[$/])}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_([RLS]+)$} $master_name -> drive flavour]} {
+    continue
+  }
+  if {[regexp $synchronizer [$inst getName]]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
@@ -39,11 +47,11 @@ foreach inst [$block getInsts] {
 }
 
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![regexp $synchronizer [$inst getName]]} {
     utl::error FLW 113 "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
   }
 }
-puts "scan: $swapped flops swapped to SDFH"
+puts "scan: $swapped flops swapped to SDFH, $kept synchronizer first stages kept"
 
 # Exceptions that named the replaced flops went with them, so the constraints
 # are read again to bind them to the scan flops
