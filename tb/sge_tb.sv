@@ -1002,7 +1002,7 @@ module sge_tb;
                  data_beat(64'hDEAD_0000_DEAD_0001, layer.accumulator_word(1, 2))});
     unload_check(layer, 1, 0, 2, "load of an odd count");
 
-    // count 1 with three beats to tlast: address 3 only
+    // count 1 with three beats to tlast: address 3 only, and 4 to 7 stay zero
     new_row(layer, 1, 1);
     layer.accumulator[1][1][0] = '0;
     layer.accumulator[1][1][1] = '0;
@@ -1010,7 +1010,7 @@ module sge_tb;
                  data_beat(64'hDEAD_0000_DEAD_0002, layer.accumulator_word(1, 3)),
                  data_beat(64'hDEAD_0000_DEAD_0003, 64'hDEAD_0000_DEAD_0004),
                  data_beat(64'hDEAD_0000_DEAD_0005, 64'hDEAD_0000_DEAD_0006)});
-    unload_check(layer, 1, 1, 1, "load with words past its count");
+    unload_check(layer, 1, 1, 3, "load with words past its count");
 
     // count 8 ended by tlast after four words: addresses 4 to 7
     new_row(layer, 1, 2);
@@ -1047,6 +1047,20 @@ module sge_tb;
     if (u_router.rows.size() != 3)
       fail($sformatf("unload with extra beats: %0d rows, expected 3", u_router.rows.size()));
     check_rows(layer, 0, 1, 5, 3, 1'b1, "unload with extra beats");
+
+    // A load header with tlast writes nothing. The dropped beats after it (another CMD, and an
+    // unload's extra beats) must not be taken as that load's words.
+    new_row(layer, 1, 10);
+    router_send({command_header(CMD_LOAD, 1, MEM_ACCUMULATOR, 20, 2), data_beat(layer.accumulator_word(1, 21), layer.accumulator_word(1, 20))});
+    router_send({command_header(CMD_LOAD, 1, MEM_ACCUMULATOR, 20, 2)});
+    router_send({command_header(4'd0, 1, MEM_ACCUMULATOR, 20, 2), data_beat(64'hDEAD_0000_DEAD_0007, 64'hDEAD_0000_DEAD_0008)});
+    router_send({command_header(CMD_LOAD, 1, MEM_ACCUMULATOR, 22, 2)});
+    u_router.clear();
+    router_send({command_header(CMD_UNLOAD, 1, 0, 12, 1), data_beat(64'hDEAD_0000_DEAD_0009, 64'hDEAD_0000_DEAD_000A)});
+    wait_rows(1, 200, "unload behind a header-only load");
+    wait_cycles(8);
+    check_rows(layer, 0, 1, 12, 1, 1'b1, "unload behind a header-only load");
+    unload_check(layer, 1, 10, 2, "header-only load");
   endtask
 
   // Write START while a layer runs or a command is served, and with settings out of range.
