@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/equiv.mk
 
 .PHONY: all model bench ci signoff clean
 
