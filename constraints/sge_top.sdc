@@ -110,8 +110,10 @@ set sync_inputs [get_pins -regexp {.*\.meta[^/]*/D}]
 # rst_n and ring_rst_n are asynchronous at the pins and each enters a two-flop
 # synchronizer. They are bounded from the pin to its first stage, and the hold
 # check is dropped because the pin has no timing relation to either clock.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Their input delay counts from the clock edge itself, not from the mean
+# register arrival, so that the bound covers the wire and buffers alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to $sync_inputs
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 600 -ignore_clock_latency -from [get_ports ring_rst_n] -to $sync_inputs

@@ -25,6 +25,12 @@ if {[info exists ::env(RCX_RULES)]} {
   estimate_parasitics -placement
 }
 
+# The views are nominal: the top applies the grade's derates once, to the
+# slice's arcs as to its own cells. A view written under the derates would be
+# derated a second time there, which put the slice's tree 40 ps later at the
+# top than it stands.
+unset_timing_derate
+
 set top $::env(LEVEL_TOP)
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${top}_$corner $::env(ABSTRACT_DIR)/${top}_$corner.lib

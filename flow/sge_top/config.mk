@@ -16,6 +16,9 @@ export SLICE_LEF   ?= $(SLICE_ABSTRACT_DIR)/sge_slice.lef
 export SLICE_LIB   ?= $(SLICE_ABSTRACT_DIR)/sge_slice_slow.lib
 export ADDITIONAL_LEFS += $(SLICE_LEF)
 export ADDITIONAL_LIBS += $(SLICE_LIB)
+export ADDITIONAL_GDS  += $(PROJECT_ROOT)/build/slice/final.gds
+# The slice's memories are our own models with an empty layout
+export GDS_ALLOW_EMPTY  = fake.*
 
 # Corner and cells
 export CORNER        = WC
@@ -62,7 +65,7 @@ export IO_PLACER_V         = M5 M7
 # M8 and M9 carry the supply mesh only.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY         ?= 0.40
@@ -73,6 +76,27 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   ?= 1
+
+# Corners
+# Repair sees the slow and the fast corner together, each with the slice's
+# view of that corner. Hold is repaired 10 ps past zero: flat timing reads a
+# slice's inner hold a few ps worse than its view does.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_ABSTRACT_DIR)/sge_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_ABSTRACT_DIR)/sge_slice_fast.lib
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Port budgets count from the built tree, so the constraints are read again
+# after it and timing is repaired there instead of in the stock step.
+export TOP_SDC = $(PROJECT_ROOT)/constraints/sge_top.sdc
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+# The router's last markers and hold on extracted wires are mended on the
+# routed database before fill.
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/tools/routed_eco.tcl
 
 # Supply mesh resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/mesh_rc.tcl
