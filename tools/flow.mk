@@ -95,7 +95,7 @@ $(1)-final: $(1)-finish
 	cp -u $$($(1)_RESULTS)/6_final.def $$($(1)_WORK)/final.def
 	cp -u $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/final.gds
 	QT_QPA_PLATFORM=offscreen DEF_IN=$$($(1)_WORK)/final.def IMAGE_OUT=$$($(1)_WORK)/final.png \
-	  $(PIN_CPUS) $(VIEW_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/image.tcl > $$($(1)_WORK)/final_image.log 2>&1 \
+	  IMAGE_LEFS="$$($(1)_IMAGE_LEFS)" IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION) $(PIN_CPUS) $(VIEW_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/image.tcl > $$($(1)_WORK)/final_image.log 2>&1 \
 	  || { tail -5 $$($(1)_WORK)/final_image.log; exit 1; }
 	ls -l $$($(1)_WORK)/final.def $$($(1)_WORK)/final.gds $$($(1)_WORK)/final.png
 
@@ -202,6 +202,7 @@ slice_CONFIG = flow/sge_slice/config.mk
 slice_WORK   = build/slice
 slice_CTS_HOOKS    = flow/sge_slice/cts_pre.tcl flow/sge_slice/cts_post.tcl
 slice_FILL_HOOKS   = tools/routed_eco.tcl
+slice_IMAGE_RESOLUTION = 0.1
 
 $(eval $(call level_flow,slice))
 
@@ -214,6 +215,10 @@ top_CONFIG     = flow/sge_top/config.mk
 top_WORK       = build/topflow
 top_BLACKBOXES = sge_slice
 top_LIBS       = build/slice/abstract/sge_slice_slow.lib
+top_CTS_HOOKS  = flow/sge_top/cts_post.tcl
+top_IMAGE_LEFS = build/slice/abstract/sge_slice.lef
+top_IMAGE_RESOLUTION = 0.3
+top_FILL_HOOKS = tools/routed_eco.tcl
 
 $(eval $(call level_flow,top))
 
