@@ -5,8 +5,9 @@ SHELL := /bin/bash
 include tools/flow.mk
 include tools/checks.mk
 include tools/equiv.mk
+include tools/power.mk
 
-.PHONY: all model bench ci signoff clean
+.PHONY: all model bench ci signoff clean mutant-proofs
 
 all: slice-place top-place
 
@@ -18,6 +19,10 @@ model:
 bench:
 	signoff run signoff/sge_top.toml --only lock,design,bench --out build/signoff/bench_top
 	signoff run signoff/sge_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+# Proofs that two surviving mutants of the top's draw change no result
+mutant-proofs:
+	bash tests/mutants/run.sh
 
 # Everything that CI runs on a landing
 ci:
