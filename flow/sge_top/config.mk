@@ -46,14 +46,21 @@ CORE_GEOMETRY := $(shell awk 'function up(v, g) { return g * int((v + g - 1e-6) 
   spine = (w + 2 * x) / $(DIE_ASPECT) - 2 * y - 2 * $(SLICE_HEIGHT); \
   if (spine < $(SPINE_MIN_HEIGHT)) spine = $(SPINE_MIN_HEIGHT); \
   h = up(2 * $(SLICE_HEIGHT) + spine, 0.27); \
-  printf "%.3f %.3f %.3f %.3f %.3f %.3f", x, y, x + w, y + h, 2 * x + w, 2 * y + h }')
+  printf "%.3f %.3f %.3f %.3f %.3f %.3f %.3f", x, 0.54, x + w, 2 * y + h - 0.54, 2 * x + w, 2 * y + h, y }')
 export CORE_AREA = $(wordlist 1,4,$(CORE_GEOMETRY))
 export DIE_AREA  = 0 0 $(wordlist 5,6,$(CORE_GEOMETRY))
+# The core reaches to within two rows of the north and south edges, so that
+# the channels there hold the buffers and hold delays of the slices' scan
+# ports, which lie on each slice's far edge. The slices keep CHANNEL from the
+# die edge.
+export SLICE_EDGE_Y = $(word 7,$(CORE_GEOMETRY))
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/slices.tcl
 export MACRO_PLACE_HALO    = 2 2
-export MACRO_ROWS_HALO_X   = 2
+# Rows stay in the 4 um channels between slices, whose only pins are the
+# scan ports at the die edge.
+export MACRO_ROWS_HALO_X   = 0.4
 export MACRO_ROWS_HALO_Y   = 2
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl

@@ -6,6 +6,8 @@
 # budgets count from the mean register arrival, so the constraints are read
 # again once the tree stands.
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

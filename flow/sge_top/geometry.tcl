@@ -1,17 +1,18 @@
 # Shared floorplan geometry of the top: slice origins and the bump grid
 
 # Lower-left corner and orientation of slice index (0 to 7): the bottom row
-# sits on the core's lower edge and the top row on its upper edge
+# keeps SLICE_EDGE_Y from the die's lower edge and the top row from its upper
 proc slice_origin {index slice_width slice_height} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set column [expr {$index % 4}]
   set x [expr {double([$core xMin]) / $units + $column * ($slice_width + $::env(CHANNEL))}]
+  set die [$block getDieArea]
   if {$index < 4} {
-    return [list $x [expr {double([$core yMin]) / $units}] R0]
+    return [list $x $::env(SLICE_EDGE_Y) R0]
   }
-  return [list $x [expr {double([$core yMax]) / $units - $slice_height}] MX]
+  return [list $x [expr {double([$die yMax]) / $units - $::env(SLICE_EDGE_Y) - $slice_height}] MX]
 }
 
 # Bump pads of one supply net, as centres {x y} in um.

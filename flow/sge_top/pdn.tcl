@@ -48,5 +48,5 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The M7 straps of the core grid cross each slice's M6 supply straps. The
 # default V6 arrays stand 34 nm apart where the deck asks for 45 nm, hence the
 # cut pitch.
-define_pdn_grid -macro -cells sge_slice -name slice -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -macro -cells sge_slice -name slice -voltage_domains CORE -halo {0.4 2 0.4 2}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -13,8 +13,8 @@ set master [[ord::get_db] findMaster sge_slice]
 set slice_width [expr {double([$master getWidth]) / $units}]
 set slice_height [expr {double([$master getHeight]) / $units}]
 set core [$block getCoreArea]
-set spine_bottom [expr {double([$core yMin]) / $units + $slice_height}]
-set spine_top [expr {double([$core yMax]) / $units - $slice_height}]
+set spine_bottom [expr {$::env(SLICE_EDGE_Y) + $slice_height}]
+set spine_top [expr {$die_height - $::env(SLICE_EDGE_Y) - $slice_height}]
 
 proc port_names {pattern} {
   set names {}

@@ -5,3 +5,4 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
+
