@@ -14,7 +14,7 @@ STDCELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: checks checks-selftest
 
-checks: xcheck scan-slice cell-mix-slice
+checks: xcheck scan-slice scan-top cell-mix-slice cell-mix-top
 
 checks-selftest: xcheck-selftest scan-selftest cell-mix-selftest
 
@@ -61,11 +61,11 @@ xcheck-selftest:
 	fi
 
 # Scan shift
-# The netlist is written from the placed database. A top run also reads the
+# The netlist is written from the routed database. A top run also reads the
 # slice netlist, so that its slice instances elaborate.
 SCAN_MODELS = $(wildcard $(STDCELL_MODELS)/asap7sc7p5t_*.v) $(STDCELL_MODELS)/empty.v $(wildcard rtl/macros/*.v)
-scan_slice_DB ?= build/slice/results/asap7/sge_slice/base/3_place.odb
-scan_top_DB ?= build/top/results/asap7/sge_top/base/3_place.odb
+scan_slice_DB ?= build/slice/results/asap7/sge_slice/base/6_final.odb
+scan_top_DB ?= build/topflow/results/asap7/sge_top/base/6_final.odb
 scan_top_LIBRARY = $(CHECKS_DIR)/scan_slice/netlist.v
 
 # $(call scan_run,FOLDER,LEVEL,NETLIST,LOWER NETLISTS): prepare, shift and check
@@ -115,9 +115,12 @@ scan-bad-se:
 CELL_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: cell-mix-slice cell-mix-selftest
-cell-mix-slice: build/slice/placed.def
+.PHONY: cell-mix-slice cell-mix-top cell-mix-selftest
+cell-mix-slice: build/slice/final.def
 	$(PYTHON) scripts/cell_mix.py --def $< $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+cell-mix-top: build/topflow/final.def
+	$(PYTHON) scripts/cell_mix.py --def $< $(foreach lef,$(CELL_LEFS),--lef $(lef)) --lef build/slice/abstract/sge_slice.lef
 
 cell-mix-selftest:
 	@if $(PYTHON) scripts/cell_mix.py --def tests/cases/cell_mix_over_limits.def $(foreach lef,$(CELL_LEFS),--lef $(lef)); then \

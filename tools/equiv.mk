@@ -140,7 +140,7 @@ slice_EQUIV_CLOCKS    = clk
 slice_EQUIV_GOLDEN_X  = dont_care
 
 # Top: as far as its layout goes, with the slices compared at their pins
-top_EQUIV_DB         ?= $(top_RESULTS)/3_place.odb
+top_EQUIV_DB         ?= $(top_RESULTS)/6_final.odb
 top_EQUIV_CLOCKS      = clk ring_clk
 top_EQUIV_GOLDEN_X    = free
 
