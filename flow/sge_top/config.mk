@@ -104,6 +104,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The router's last markers and hold on extracted wires are mended on the
 # routed database before fill.
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/tools/routed_eco.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_layers.tcl
 
 # Supply mesh resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/mesh_rc.tcl
