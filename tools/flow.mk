@@ -131,12 +131,12 @@ $(1)-clock-report: $$($(1)_RESULTS)/6_final.odb
 # Clock nets above the last buffer level stay on the trunk layers
 .PHONY: $(1)-clock-layers-selftest
 $(1)-clock-layers: $$($(1)_WORK)/final.def
-	$(PYTHON) scripts/check_clock_layers.py --def $$< --layers M5 M6
+	$(PYTHON) scripts/check_clock_layers.py --def $$< --layers $$($(1)_CLOCK_LAYERS)
 
 # Bad input: the same layout with every M5 wire moved to M3
 $(1)-clock-layers-selftest: $$($(1)_WORK)/final.def
 	sed -E 's/^( *(\+ ROUTED|NEW)) M5( |$$$$)/\1 M3\3/' $$< > $$($(1)_WORK)/clock_layers_bad.def
-	@if $(PYTHON) scripts/check_clock_layers.py --def $$($(1)_WORK)/clock_layers_bad.def --layers M5 M6 \
+	@if $(PYTHON) scripts/check_clock_layers.py --def $$($(1)_WORK)/clock_layers_bad.def --layers $$($(1)_CLOCK_LAYERS) \
 	  > $$($(1)_WORK)/clock_layers_bad.log; then \
 	  echo "FAIL clock layer self-test: a trunk moved to M3 passed"; exit 1; fi
 	@grep "FAIL" $$($(1)_WORK)/clock_layers_bad.log | head -5
@@ -203,6 +203,7 @@ slice_WORK   = build/slice
 slice_CTS_HOOKS    = flow/sge_slice/cts_pre.tcl flow/sge_slice/cts_post.tcl
 slice_FILL_HOOKS   = tools/routed_eco.tcl
 slice_IMAGE_RESOLUTION = 0.1
+slice_CLOCK_LAYERS = M5 M6
 
 $(eval $(call level_flow,slice))
 
@@ -218,6 +219,7 @@ top_LIBS       = build/slice/abstract/sge_slice_slow.lib
 top_CTS_HOOKS  = flow/sge_top/cts_post.tcl flow/sge_top/scan_reorder.tcl
 top_IMAGE_LEFS = build/slice/abstract/sge_slice.lef
 top_IMAGE_RESOLUTION = 0.3
+top_CLOCK_LAYERS = M6 M7
 top_FILL_HOOKS = tools/routed_eco.tcl
 
 $(eval $(call level_flow,top))

@@ -1,0 +1,127 @@
+# Flat timing of sge_top with its eight routed slices, and clock insertion and skew over both levels
+
+FLOW_HOME    ?= /opt/orfs/flow
+LAYOUT_TOOL  ?= /usr/local/bin/laypnr
+PYTHON       ?= python3
+FLAT_DIR     ?= build/flat
+FLAT_THREADS ?= 4
+FLAT_CPUS    ?= 8-11
+FLAT_PIN      = taskset -c $(FLAT_CPUS)
+
+FLAT_SLICES  = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+FLAT_SLICE_RESULTS = build/slice/results/asap7/sge_slice/base
+FLAT_TOP_RESULTS   = build/topflow/results/asap7/sge_top/base
+
+# The routed top is extracted. Until it exists the top after its clock tree
+# is read with estimated wires, and every run says so.
+ifneq ($(wildcard $(FLAT_TOP_RESULTS)/6_final.odb),)
+FLAT_TOP_DB         ?= $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_TOP_PARASITICS ?= extract
+else
+FLAT_TOP_DB         ?= $(FLAT_TOP_RESULTS)/4_1_cts.odb
+FLAT_TOP_PARASITICS ?= estimate
+endif
+
+# Liberty of one corner, from the flow's own lists (expanded only in recipes)
+FLAT_LIB_LIST = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/sge_slice/config.mk print-$(1) | sed -n 's/^[A-Z_]*: //p')
+FLAT_MACRO_LIBS = $(call FLAT_LIB_LIST,ADDITIONAL_LIBS)
+FLAT_LIBS_slow  = $(call FLAT_LIB_LIST,WC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_fast  = $(call FLAT_LIB_LIST,BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)
+
+FLAT_RUNS = slow_eol slow_fresh fast_eol fast_fresh
+FLAT_LOGS = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
+
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing: $(FLAT_LOGS)
+	@echo "top: $(FLAT_TOP_DB), parasitics by $(FLAT_TOP_PARASITICS)"
+	$(PYTHON) scripts/flat_judge.py --clock $(FLAT_DIR)/slow_eol.log $(FLAT_LOGS)
+	@test "$(FLAT_TOP_PARASITICS)" = extract || { \
+	  echo "FAIL flat timing: the top is not routed, its wires are only estimated"; exit 1; }
+
+# The source of the top's views is kept in a file, so that the views are made
+# again when the routed top replaces the estimated one.
+.PHONY: flat-top-source
+$(FLAT_DIR)/top.source: flat-top-source
+	@mkdir -p $(@D)
+	@echo "$(FLAT_TOP_DB) $(FLAT_TOP_PARASITICS)" | cmp -s - $@ || echo "$(FLAT_TOP_DB) $(FLAT_TOP_PARASITICS)" > $@
+
+# Top netlist and parasitics, timed against the slice's slow view
+$(FLAT_DIR)/top.v $(FLAT_DIR)/top.spef &: $(FLAT_DIR)/top.source $(FLAT_TOP_DB) build/slice/abstract/sge_slice_slow.lib \
+  scripts/flat_views.tcl constraints/sge_top.sdc constraints/grade.tcl
+	mkdir -p $(FLAT_DIR)
+	LIB_FILES="$(call FLAT_LIB_LIST,WC_NLDM_LIB_FILES) build/slice/abstract/sge_slice_slow.lib" \
+	  DESIGN_DB=$(FLAT_TOP_DB) NETLIST_OUT=$(FLAT_DIR)/top.v SPEF_OUT=$(FLAT_DIR)/top.spef \
+	  PARASITICS=$(FLAT_TOP_PARASITICS) SDC_IN=constraints/sge_top.sdc LAYER_RC=flow/sge_top/layer_rc.tcl \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FLAT_PIN) $(LAYOUT_TOOL) -exit -threads $(FLAT_THREADS) scripts/flat_views.tcl \
+	  > $(FLAT_DIR)/top_views.log 2>&1 || { tail -20 $(FLAT_DIR)/top_views.log; rm -f $(FLAT_DIR)/top.v $(FLAT_DIR)/top.spef; exit 1; }
+
+# Slice netlist, written from the routed database that its parasitics come from
+$(FLAT_DIR)/slice.v: $(FLAT_SLICE_RESULTS)/6_final.odb scripts/flat_views.tcl
+	mkdir -p $(FLAT_DIR)
+	LIB_FILES="$(FLAT_LIBS_slow)" DESIGN_DB=$< NETLIST_OUT=$@ \
+	  $(FLAT_PIN) $(LAYOUT_TOOL) -exit -threads $(FLAT_THREADS) scripts/flat_views.tcl \
+	  > $(FLAT_DIR)/slice_views.log 2>&1 || { tail -20 $(FLAT_DIR)/slice_views.log; rm -f $@; exit 1; }
+
+# $(call flat_run,CORNER,GRADE,SLICE SPEF,LOG,CLOCK CHECK,SLICES READ): one
+# session, whose exit code ends the log
+define flat_run
+	@echo "flat timing: $(1) $(2), slice parasitics $(3) -> $(4)"
+	@LIB_FILES="$(FLAT_LIBS_$(1))" NETLISTS="$(FLAT_DIR)/top.v $(FLAT_DIR)/slice.v" TOP=sge_top \
+	  TOP_SPEF=$(FLAT_DIR)/top.spef SLICE_SPEF=$(3) SLICE_INSTANCES="$(if $(6),$(6),$(FLAT_SLICES))" \
+	  SDC_IN=constraints/sge_top.sdc VIEW_CORNER=$(1) SGE_GRADE=$(2) SIGNOFF_MODE=func CLOCK_CHECK=$(5) \
+	  $(FLAT_PIN) $(LAYOUT_TOOL) -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(4).part 2>&1; \
+	  echo "exit_code $$?" >> $(4).part
+	@mv $(4).part $(4)
+endef
+
+FLAT_INPUTS = $(FLAT_DIR)/top.v $(FLAT_DIR)/top.spef $(FLAT_DIR)/slice.v scripts/flat_timing.tcl \
+  constraints/sge_top.sdc constraints/grade.tcl
+
+$(FLAT_DIR)/slow_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_RESULTS)/6_final_slow.spef
+	$(call flat_run,slow,$*,$(FLAT_SLICE_RESULTS)/6_final_slow.spef,$@,$(if $(filter eol,$*),1,0))
+	@grep -E "^(PASS|FAIL) " $@ || true
+
+$(FLAT_DIR)/fast_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_RESULTS)/6_final_fast.spef
+	$(call flat_run,fast,$*,$(FLAT_SLICE_RESULTS)/6_final_fast.spef,$@,0)
+	@grep -E "^(PASS|FAIL) " $@ || true
+
+# Bad inputs
+# A slice leaf clock net with 23 registers gets 60 times its wire capacitance
+# in every copy. Its registers then clock well after the rest, so skew over clk
+# must fail where the real run passes. A run that leaves one copy without
+# parasitics, and a log cut short, must fail as well.
+FLAT_BAD_NET = clknet_leaf_126__04543_
+FLAT_BAD_DIR = $(FLAT_DIR)/selftest
+
+flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
+	mkdir -p $(FLAT_BAD_DIR)
+	awk -v net=$(FLAT_BAD_NET) -v scale=60 ' \
+	  $$1 ~ /^\*[0-9]+$$/ && $$2 == net { id = $$1 } \
+	  $$1 == "*D_NET" { inside = ($$2 == id || $$2 == net); if (inside) $$3 = $$3 * scale } \
+	  inside && $$1 == "*CAP" { caps = 1 } \
+	  inside && ($$1 == "*RES" || $$1 == "*END") { caps = 0 } \
+	  caps && NF == 3 { $$3 = $$3 * scale } \
+	  { print }' $(FLAT_SLICE_RESULTS)/6_final_slow.spef > $(FLAT_BAD_DIR)/slice_slow.spef
+	@if cmp -s $(FLAT_SLICE_RESULTS)/6_final_slow.spef $(FLAT_BAD_DIR)/slice_slow.spef; then \
+	  echo "FAIL flat timing self-test: $(FLAT_BAD_NET) was not found in the slice parasitics"; exit 1; fi
+	$(call flat_run,slow,eol,$(FLAT_BAD_DIR)/slice_slow.spef,$(FLAT_BAD_DIR)/slow_eol.log,1)
+	$(call flat_run,fast,fresh,$(FLAT_SLICE_RESULTS)/6_final_fast.spef,$(FLAT_BAD_DIR)/no_parasitics.log,0,$(filter-out u_slice7,$(FLAT_SLICES)))
+	head -n 40 $(FLAT_DIR)/slow_eol.log > $(FLAT_BAD_DIR)/cut_short.log
+	@grep -q "^PASS skew clk " $(FLAT_DIR)/slow_eol.log || { \
+	  echo "FAIL flat timing self-test: skew over clk already fails on the real layout"; exit 1; }
+	@grep -E "^(level clk u_slice0|skew clk|FAIL skew)" $(FLAT_BAD_DIR)/slow_eol.log
+	@if ! grep -q "^FAIL skew clk " $(FLAT_BAD_DIR)/slow_eol.log || \
+	  $(PYTHON) scripts/flat_judge.py --clock $(FLAT_BAD_DIR)/slow_eol.log $(FLAT_BAD_DIR)/slow_eol.log \
+	  > $(FLAT_BAD_DIR)/judge_bad.log; then \
+	  echo "FAIL flat timing self-test: the loaded clock net passed"; exit 1; fi
+	@if ! grep -q "^FAIL annotation " $(FLAT_BAD_DIR)/no_parasitics.log || \
+	  $(PYTHON) scripts/flat_judge.py $(FLAT_BAD_DIR)/no_parasitics.log > $(FLAT_BAD_DIR)/judge_missing.log; then \
+	  echo "FAIL flat timing self-test: a slice copy without parasitics passed"; exit 1; fi
+	@if $(PYTHON) scripts/flat_judge.py --clock $(FLAT_BAD_DIR)/cut_short.log $(FLAT_BAD_DIR)/cut_short.log \
+	  > $(FLAT_BAD_DIR)/judge_cut.log; then \
+	  echo "FAIL flat timing self-test: a log cut short passed"; exit 1; fi
+	@grep -h "FAIL" $(FLAT_BAD_DIR)/judge_bad.log $(FLAT_BAD_DIR)/judge_missing.log $(FLAT_BAD_DIR)/judge_cut.log
+	@echo "PASS flat timing self-test: the loaded clock net fails skew, and a copy without parasitics and a log cut short fail"
