@@ -6,6 +6,8 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tools/power.mk
+include tools/flat.mk
+include tools/routed.mk
 
 .PHONY: all model bench ci signoff clean mutant-proofs
 

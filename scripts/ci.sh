@@ -1,59 +1,81 @@
 #!/usr/bin/env bash
-# Every landing: bench, flow at full size as far as each level goes, early
-# sign-off, floorplan and scan targets, equivalence. A step that fails stops
-# the landing unless signoff/pending lists it under its own key.
+# Every landing: bench, mutants and coverage, the flow at full size through
+# routing and GDS at both levels, the routed gate, early sign-off, floorplan
+# and scan targets, equivalence, flat timing and the project's own checks.
+# A step that fails stops the landing unless signoff/pending lists it under
+# its own key. Function and layout run as two lanes side by side.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-listed=0
+rm -f build/ci/*.result
 
 step() {
   local key=$1
   shift
   local log=build/ci/$key.log
   local start=$SECONDS
-  echo "== $key: $*"
+  local verdict
   if "$@" > "$log" 2>&1; then
-    echo "   pass ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    verdict=pass
   elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-    echo "   fail, listed in signoff/pending ($((SECONDS - start)) s)"
-    tail -5 "$log" | sed 's/^/   | /'
-    listed=$((listed + 1))
+    verdict=listed
   else
-    echo "   FAIL ($((SECONDS - start)) s)"
+    verdict=fail
+  fi
+  echo "$verdict $((SECONDS - start)) $*" > "build/ci/$key.result"
+  echo "== $key: $verdict ($((SECONDS - start)) s): $*"
+  if [ "$verdict" != pass ]; then
     tail -20 "$log" | sed 's/^/   | /'
-    failed=$((failed + 1))
   fi
 }
 
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# Function at both levels
-step top_function signoff run signoff/sge_top.toml --only "$checks" --out build/ci/top_function
-step slice_function signoff run signoff/sge_slice.toml --only "$checks" --out build/ci/slice_function
+function_lane() {
+  step top_function signoff run signoff/sge_top.toml --only "$checks" --out build/ci/top_function
+  step slice_function signoff run signoff/sge_slice.toml --only "$checks" --out build/ci/slice_function
+  step reset_xcheck make xcheck
+  step mutant_proofs make mutant-proofs
+}
 
-# Slice layout through routing, fill and its views
-step slice_layout make slice-final slice-abstract slice-report slice-def
-step slice_floorplan make slice-check
-step slice_clock_layers make slice-clock-layers
-step slice_early make slice-early
-step slice_equivalence make slice-equiv
+layout_lane() {
+  # Slice through routing, fill, GDS and its views
+  step slice_layout make slice-final slice-abstract slice-report slice-def
+  step slice_routed make slice-routed-check ROUTED_CPUS=0-1
+  step slice_floorplan make slice-check
+  step slice_clock_layers make slice-clock-layers
+  step slice_early make slice-early
+  step slice_equivalence make slice-equiv
 
-# Top layout, as far as it goes
-step top_layout make top-place top-report top-def
-step top_floorplan make top-check
-step top_early make top-early
-step top_equivalence make top-equiv
+  # Top through routing, fill and GDS, against the slice's views
+  step top_layout make top-final top-report top-def
+  step top_routed make top-routed-check ROUTED_CPUS=0-1
+  step top_floorplan make top-check
+  step top_clock_layers make top-clock-layers
+  step top_early make top-early
+  step top_equivalence make top-equiv
 
-# Own checks: reset from an unknown state, scan shift, threshold and hold-buffer mix
-step reset_xcheck make xcheck
-step slice_scan_shift make scan-slice
-step slice_cell_mix make cell-mix-slice
+  # Both levels together, and the project's own checks
+  step flat_timing make flat-timing FLAT_CPUS=0-3
+  step slice_scan_shift make scan-slice
+  step top_scan_shift make scan-top
+  step slice_cell_mix make cell-mix-slice
+  step top_cell_mix make cell-mix-top
+  step idle_power make idle-power idle-power-selftest POWER_CPUS=0-2 POWER_THREADS=3
+  step self_tests make routed-check-selftest flat-timing-selftest cell-mix-selftest slice-clock-layers-selftest \
+    ROUTED_CPUS=0-1 FLAT_CPUS=0-3
+}
 
+function_lane > build/ci/function_lane.log 2>&1 &
+function_pid=$!
+layout_lane
+wait "$function_pid"
+cat build/ci/function_lane.log
+
+passed=$(grep -l "^pass " build/ci/*.result | wc -l)
+listed=$(grep -l "^listed " build/ci/*.result | wc -l)
+failed=$(grep -l "^fail " build/ci/*.result | wc -l)
 echo "ci: $listed listed misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,228 @@
+# Flat timing of the top with every slice copy, one corner and grade a session
+#
+# Inputs come from the environment: LIB_FILES (one corner, SRAM views too),
+# NETLISTS, TOP, TOP_SPEF, SLICE_SPEF (the slice at this corner), read for
+# each of SLICE_INSTANCES, SDC_IN, VIEW_CORNER, SGE_GRADE and SIGNOFF_MODE.
+# CLOCK_CHECK=1 adds insertion and skew. The limits in ps default to the
+# specification's and can be set by SETUP_LIMIT, HOLD_LIMIT, INSERTION_LIMIT
+# and SKEW_LIMIT.
+
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc judge {item value limit sense} {
+  set met [expr {$sense eq "min" ? $value >= $limit : $value <= $limit}]
+  set word [expr {$met ? "PASS" : "FAIL"}]
+  set relation [expr {$sense eq "min" ? ">=" : "<="}]
+  puts [format "%s %s %.1f ps (limit %s %s)" $word $item $value $relation $limit]
+  if {!$met} {
+    incr ::failures
+  }
+}
+
+proc level_of {name} {
+  foreach instance $::slices {
+    if {[string first "$instance/" $name] == 0} {
+      return $instance
+    }
+  }
+  return top
+}
+
+set ::failures 0
+set ::slices $::env(SLICE_INSTANCES)
+set setup_limit [env_or SETUP_LIMIT 0]
+set hold_limit [env_or HOLD_LIMIT 0]
+set insertion_limit [env_or INSERTION_LIMIT 650]
+set skew_limit [env_or SKEW_LIMIT 120]
+
+# Libraries of one corner
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Netlists
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(TOP)
+
+# Parasitics
+# The top's file ends at each slice pin and each slice file starts there, so
+# the timer joins the two halves of every net that crosses the boundary.
+read_spef $::env(TOP_SPEF)
+foreach instance $::slices {
+  read_spef -path $instance $::env(SLICE_SPEF)
+}
+
+# Constraints
+# The clock tree is built at both levels, so the port budgets count from the
+# mean arrival over the registers of both levels. The top timed alone takes
+# the mean over its own registers, so port paths can differ by a few ps.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_IN)
+set_propagated_clock [all_clocks]
+
+# A load set after the parasitics is timed wrongly until they are read again,
+# so the top's file is read once more for the output ports.
+read_spef $::env(TOP_SPEF)
+
+puts "run corner $::env(VIEW_CORNER) grade $::env(SGE_GRADE) mode $::env(SIGNOFF_MODE)"
+
+# Annotation
+# Every driver with a load must have parasitics. A net without loads (unused
+# SRAM read bits) has none in the slice's file and is listed apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set dangling 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    puts "unannotated_unknown $name"
+    incr unannotated
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {[llength $net]} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads]} {
+    incr unannotated
+    if {$unannotated <= 10} {
+      puts "unannotated_driver $name"
+    }
+  } else {
+    incr dangling
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  error "flat_timing: the annotation report has no count of unannotated drivers"
+}
+puts "unannotated_drivers $unannotated"
+puts "dangling_drivers $dangling"
+if {$unannotated} {
+  puts "FAIL annotation $unannotated drivers with loads have no parasitics"
+  incr ::failures
+} else {
+  puts "PASS annotation"
+}
+
+# Clocked registers
+# A register that no clock reaches is untimed, which would flatter the slack.
+set unclocked 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![llength [get_property $pin clocks]]} {
+    incr unclocked
+    if {$unclocked <= 5} {
+      puts "unclocked_pin [get_full_name $pin]"
+    }
+  }
+}
+puts "unclocked_registers $unclocked"
+if {$unclocked} {
+  puts "FAIL clocks $unclocked register clock pins have no clock"
+  incr ::failures
+} else {
+  puts "PASS clocks"
+}
+
+# Setup and hold
+# The eight copies repeat each slice path, so the listing shows the worst five
+# endpoints that differ in more than their copy.
+foreach {side item limit} [list max setup $setup_limit min hold $hold_limit] {
+  set paths [find_timing_paths -path_delay $side -group_path_count 60 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "flat_timing: no $item path found"
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  puts [format "%s_wns %.1f" $item $worst]
+  set shown {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set level [level_of $end]
+    set key [expr {$level eq "top" ? $end : [string range $end [string length $level] end]}]
+    if {$key in $shown} {
+      continue
+    }
+    lappend shown $key
+    puts [format "%s_path %.1f %s %s -> %s" $item [get_property $path slack] $level $start $end]
+    if {[llength $shown] == 5} {
+      break
+    }
+  }
+
+  # Worst path across a slice boundary, for either direction and between slices
+  set boundary [get_pins [lmap instance $::slices {string cat $instance "/*"}]]
+  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $crossing]} {
+    error "flat_timing: no $item path crosses a slice boundary"
+  }
+  set path [lindex $crossing 0]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "%s_crossing %.1f %s -> %s" $item [get_property $path slack] $start $end]
+
+  judge ${item}_wns $worst $limit min
+}
+
+# Clock insertion and skew
+# Late arrival at each register clock pin, derates included. The SRAM clock
+# pins are reported apart and are not held to the limits. Clock gates are not
+# registers here and are left out.
+if {[env_or CLOCK_CHECK 0]} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    set macro_arrivals {}
+    set levels {}
+    foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
+      set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "flat_timing: no arrival at [get_full_name $pin]"
+      }
+      if {[regexp {^fake(ram|regfile)} $cell]} {
+        lappend macro_arrivals $arrival
+        continue
+      }
+      lappend arrivals $arrival
+      dict lappend levels [level_of [get_full_name $pin]] $arrival
+    }
+    if {![llength $arrivals]} {
+      error "flat_timing: clock $name reaches no register"
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    puts "registers $name [llength $arrivals]"
+    dict for {level values} $levels {
+      puts [format "level %s %s %d min %.1f max %.1f" $name $level [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts [format "insertion_max %s %.1f" $name $latest]
+    puts [format "insertion_min %s %.1f" $name $earliest]
+    puts [format "skew %s %.1f" $name [expr {$latest - $earliest}]]
+    if {[llength $macro_arrivals]} {
+      puts [format "macro_clock_pins %s %d min %.1f max %.1f" $name [llength $macro_arrivals] \
+        [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+    } else {
+      puts "macro_clock_pins $name 0"
+    }
+    judge "insertion_max $name" $latest $insertion_limit max
+    judge "skew $name" [expr {$latest - $earliest}] $skew_limit max
+  }
+}
+
+puts "failures $::failures"
+puts "end of flat timing"
