@@ -9,9 +9,9 @@ include tools/power.mk
 include tools/flat.mk
 include tools/routed.mk
 
-.PHONY: all model bench ci signoff clean mutant-proofs
+.PHONY: all model bench ci signoff clean mutant-proofs own-checks
 
-all: slice-place top-place
+all: slice-final slice-abstract top-final
 
 # Protocol models (outside CI)
 model:
@@ -25,6 +25,10 @@ bench:
 # Proofs that two surviving mutants of the top's draw change no result
 mutant-proofs:
 	bash tests/mutants/run.sh
+
+# Every own check beside sign-off, the top's scan shift and the summed drop
+# included; ir-sum reads the reports that make signoff writes
+own-checks: checks flat-timing idle-power ir-sum
 
 # Everything that CI runs on a landing
 ci:

@@ -2,6 +2,7 @@
 # Every landing: bench, mutants and coverage, the flow at full size through
 # routing and GDS at both levels, the routed gate, early sign-off, floorplan
 # and scan targets, equivalence, flat timing and the project's own checks.
+# The top's scan shift (ten minutes) runs with make checks, outside CI.
 # A step that fails stops the landing unless signoff/pending lists it under
 # its own key. Function and layout run as two lanes side by side.
 set -uo pipefail
@@ -59,7 +60,6 @@ layout_lane() {
   # Both levels together, and the project's own checks
   step flat_timing make flat-timing FLAT_CPUS=0-3
   step slice_scan_shift make scan-slice
-  step top_scan_shift make scan-top
   step slice_cell_mix make cell-mix-slice
   step top_cell_mix make cell-mix-top
   step idle_power make idle-power idle-power-selftest POWER_CPUS=0-2 POWER_THREADS=3
