@@ -57,8 +57,10 @@ Findings
      - Budgets of 250 ps (top trunk) and 280 ps (slice tree, root gate
        included), 613 ps derated; top registers facing a slice branched at
        its clock pin and matched within 30 ps.
-     - Flat timing across both levels at SS, fresh and end of life, with
-       latest arrival and spread over every register (not built yet).
+     - Flat timing across both levels at SS and FF, fresh and end of life,
+       with latest arrival and spread over every register (``make
+       flat-timing``: 600.7 ps and 57.4 ps on run T6); the 30 ps match is
+       not measured pair by pair and stands in the open list.
    * - DR5
      - Bump-centre feed points on ASAP7's thin M9 read about 1.7% of drop at
        the top, over a 1.5% share.
@@ -66,7 +68,7 @@ Findings
      - Feed over the M9 straps under 16 um pads on a 50 um pitch; the 2.5%
        shared as 0.7% in the slice and 1.8% at the top.
      - Sign-off drop at both levels with the workload's power; the sum of
-       both levels' drops (not built yet).
+       both levels' drops (``make ir-sum`` on the two sign-off reports).
    * - DR6
      - An unload returning two gather beats per row, with the gather select
        covering one beat per grant, drops or collides the second beat after

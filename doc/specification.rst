@@ -322,7 +322,10 @@ slice's port edge faces a horizontal spine through the middle. Plain channels
 of 4 um separate the slices and the die edges. The router link's pins are on
 the west edge, the weight-gradient link's on the east edge, and the ring,
 ``clk`` and ``rst_n`` enter on the north edge. Each slice's scan ports lie
-beside its far edge.
+beside its far edge. The core reaches to within two rows of the north and
+south die edges, so the channels there hold the buffers and hold delays of
+those ports next to the slice's scan pins. Rows also run in the 4 um channels
+between slices.
 
 All top logic lives in the spine: crossbar stages under each slice's pins,
 the issue control and ring node at the centre, the router link at the west
@@ -368,6 +371,16 @@ top's registers that face a slice branch at that slice's clock pin and are
 matched to its port registers within 30 ps, which keeps the spread over every
 register of both levels within 120 ps.
 
+The slice's timing views are written without derates, so that the top
+applies the grade once to the slice's arcs, and the tree builder takes each
+slice's own latency from its view. On the routed top (run T6 in ``runs/``),
+``clk`` reaches the slice pins at 300 to 313 ps and the top's registers at
+545 to 605 ps at SS end of life. Over every register of both levels the
+insertion is 600.7 ps and the spread 57.4 ps. The slice pins miss their
+250 ps budget by up to 21 ps without derate, which the slices' own trees take
+back. Every clock net above the last buffer level at the top is routed on M6
+and M7.
+
 The clock-enable and reset port registers of a slice sit on an ungated
 branch whose latency matches the mean of the gated port registers, to meet
 the port-register rule of 5% of the period (47.6 ps). The enable then has the
@@ -402,5 +415,7 @@ Test
 Scan is full, with 8 chains in each slice and 4 at the top. No chain mixes
 ``clk`` and ``ring_clk``, so the ring's registers form top chain 3. Flip-flops
 are swapped for scan flip-flops after the floorplan and stitched by location
-after global placement. Every clock gate takes ``scan_en`` as its test
-enable.
+after global placement. At the top, each chain is then reordered by clock
+leaf once the tree is built, so that neighbours on a chain share a leaf
+buffer and their shift paths need few hold delays. Every clock gate takes
+``scan_en`` as its test enable.

@@ -67,6 +67,56 @@ that decided something follow the table.
      - 0 (17 edges over derated capacity)
      - 
      - 
+   * - T3
+     - (trial before ac71bc2)
+     - top
+     - clock tree, slice views derated
+     - +1.7 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - T4
+     - ac71bc2
+     - top
+     - GDS, sign-off timing groups
+     - +13.1 (sign-off)
+     - 0
+     - +15.4 (sign-off)
+     - 0 (24 edges over derated capacity)
+     - 0
+     - 10,646 (20,345 hold buffers, 15.6%)
+   * - T5
+     - 0f652de
+     - top
+     - GDS, chains reordered by leaf, edge-channel rows
+     - +31.4 (router's view)
+     - 0
+     - +12.9
+     - 0 (46 edges over derated capacity)
+     - 0
+     - 9,367 (4.68% hold buffers)
+   * - T6
+     - 3e40e10
+     - top
+     - GDS, trunks on M6 and M7, full sign-off
+     - see ``top_signoff.rst``
+     - 0
+     - 
+     - 0
+     - 0
+     - 9,349 (4.07% hold buffers)
+   * - S4
+     - f87b05f layout, 3cbce3b views
+     - slice
+     - full sign-off with ``--record``
+     - +17.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
 
 Records
 -------
@@ -76,3 +126,9 @@ Records
   the column offsets that cleared them.
 - ``slice_signoff.rst``: the first sign-off of the routed slice.
 - ``top_spine.rst``: the spine height from the first global route.
+- ``top_clock_tree.rst``: the top's tree against the slices' own trees.
+- ``top_route.rst``: hold buffers, slew at the slice scan ports and trunk
+  layers, from the first route to a clean one.
+- ``top_signoff.rst``: the full sign-off of both levels on run T6.
+- ``signoff.csv``: the figures that the sign-off command recorded
+  (``--record``), which it holds later runs to.

@@ -54,6 +54,7 @@ layout_lane() {
   step top_routed make top-routed-check ROUTED_CPUS=0-1
   step top_floorplan make top-check
   step top_clock_layers make top-clock-layers
+  step top_wells make top-wells wells-selftest
   step top_early make top-early
   step top_equivalence make top-equiv
 
