@@ -1182,3 +1182,8 @@ sources.VSS = [
   ["M9", 495.000, 300.000],
   ["M9", 495.000, 306.000],
 ]
+
+# Each slice draws what its own sign-off measured on the workload (51.0 mW,
+# 44.1 of them in its memories), since its timing views carry no power.
+[power.macro_mw]
+sge_slice = 51.0

@@ -1,0 +1,100 @@
+Sign-off of both levels on run T6
+=================================
+
+The slice (run S4) and the top (run T6, commit 3e40e10) went through the
+whole sign-off command with ``--record``, side by side, the slice on seven
+cores and the top on eight.
+
+Slice
+-----
+
+``SIGNOFF PASS sge_slice: 27 passed; not applicable: frozen, antenna,
+rebuilt, levels, goals, faults, record`` (1,540 s). The layout is the one of
+``slice_signoff.rst``; since that run the bench's fixes made bench, coverage,
+mutants and gate-level simulation pass, and the views were written again
+without derates.
+
+=====================  =================================
+Figure                 Value
+=====================  =================================
+Setup slack, SS EOL    +17.3 ps
+Hold slack, FF         +12.4 ps
+Lines, branches        100%, 100%
+Mutants                90% of the draw, control 100%
+Static drop            0.548% VDD, 0.549% VSS (of 0.7%)
+Power (workload)       51.0 mW, 44.1 mW in the memories
+=====================  =================================
+
+Top
+---
+
+Lines from the top's run as it stood when this record was written:
+
+::
+
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  structure    6 of 6 items passed, 106 s
+    PASS  placement    4 of 4 items passed, 194 s
+    PASS  equiv        6 of 6 items passed, 420 s
+    PASS  bench        16 of 16 items passed, 795 s
+    PASS  parasitics   3 of 3 items passed, 846 s
+    PASS  electrical   13 of 13 items passed, 847 s
+    PASS  slack        36 of 36 items passed, 864 s
+    PASS  corners      11 of 11 items passed, 873 s
+    PASS  crossings    5 of 5 items passed, 897 s
+    PASS  grid         7 of 7 items passed, 961 s
+    PASS  coverage     3 of 3 items passed, 974 s
+    PASS  rtl          6 of 6 items passed, 1115 s
+    PASS  macros       7 of 7 items passed, 1159 s
+    PASS  gatesim      24 of 24 items passed, 1192 s
+    PASS  power        4 of 4 items passed, 1476 s
+    FAIL  lvs          6 of 7 items passed, 1604 s
+            fail wells: 2688 n-wells reach no tap (fill every row): 445.002,296.19 um, ...
+    PASS  exceptions   3 of 3 items passed, 2208 s
+    PASS  constrained  19 of 19 items passed, 2210 s
+    PASS  clocks       16 of 16 items passed, 2210 s
+    PASS  sdc          23 of 23 items passed, 2213 s
+    PASS  routing      6 of 6 items passed, 2313 s
+    PASS  ir           2 of 2 items passed, 2402 s
+
+DRC and mutants had been running for over 40 minutes at that point. The
+mutant check is expected to stay at 25 of 30 (``signoff/pending``).
+
+The wells item
+~~~~~~~~~~~~~~
+
+The five n-wells that the item names lie inside ``u_slice7``, on the
+slice's own well columns, and its count of 2,688 is close to eight times the
+340 merged n-wells of one slice. The item traces nothing else inside a
+hardened slice, and the slice's own run passes it, so it seems to see the
+slices' wells without their tap cells. Our own check, ``make top-wells``
+(``scripts/check_wells.py``), merges the well layer of the whole merged GDS
+and finds all 4,162 merged n-wells on a tap cell; with ``u_slice7``'s taps
+dropped it fails on exactly that slice's 340 (``make wells-selftest``). The
+item stands in ``signoff/pending`` with a reason that starts with ``tool:``.
+
+Own checks on the same layout
+-----------------------------
+
+========================================  ==========================================
+Check                                     Result
+========================================  ==========================================
+``make top-routed-check``                 pass: setup +20.0 ps SS EOL, hold +12.9 ps
+                                          FF, 0 unrouted nets, 0 markers
+``make flat-timing``                      pass: setup +6.3 / +74.3 ps (SS EOL /
+                                          fresh), hold +12.9 ps (FF), insertion
+                                          600.7 ps, spread 57.4 ps
+``make top-equiv``                        equivalent, 18 s
+``make scan-top``                         4 chains shift at their traced lengths
+                                          (4,080, 4,080, 4,081, 95)
+``make cell-mix-top``                     SLVT 0%, hold buffers 4.07% of area
+``make idle-power``                       0.97% of full load (2.76 / 283.5 mW)
+``make top-clock-layers``                 264 of 265 trunk nets; one 0.7 um stub
+``make top-wells``                        4,162 merged n-wells, all tapped
+========================================  ==========================================
+
+The top's drop analysis counted no current for the slices, whose views carry
+no power, so its figure is low. The configuration now gives each slice its
+own sign-off's 51.0 mW (``[power.macro_mw]``), and the power and drop checks
+are being run again on it.
