@@ -46,7 +46,8 @@ layout_lane() {
   step slice_routed make slice-routed-check ROUTED_CPUS=0-1
   step slice_floorplan make slice-check
   step slice_clock_layers make slice-clock-layers
-  step slice_early make slice-early
+  step slice_early make slice-early > build/ci/slice_early.out 2>&1 &
+  local slice_early_pid=$!
   step slice_equivalence make slice-equiv
 
   # Top through routing, fill and GDS, against the slice's views
@@ -55,7 +56,8 @@ layout_lane() {
   step top_floorplan make top-check
   step top_clock_layers make top-clock-layers
   step top_wells make top-wells wells-selftest
-  step top_early make top-early
+  step top_early make top-early > build/ci/top_early.out 2>&1 &
+  local top_early_pid=$!
   step top_equivalence make top-equiv
 
   # Both levels together, and the project's own checks
@@ -66,6 +68,10 @@ layout_lane() {
   step idle_power make idle-power idle-power-selftest POWER_CPUS=0-2 POWER_THREADS=3
   step self_tests make routed-check-selftest flat-timing-selftest cell-mix-selftest slice-clock-layers-selftest \
     ROUTED_CPUS=0-1 FLAT_CPUS=0-3
+
+  # The early sign-off of each placed level runs beside the later steps
+  wait "$slice_early_pid" "$top_early_pid"
+  cat build/ci/slice_early.out build/ci/top_early.out
 }
 
 function_lane > build/ci/function_lane.log 2>&1 &
