@@ -94,7 +94,21 @@ Check                                     Result
 ``make top-wells``                        4,162 merged n-wells, all tapped
 ========================================  ==========================================
 
-The top's drop analysis counted no current for the slices, whose views carry
-no power, so its figure is low. The configuration now gives each slice its
-own sign-off's 51.0 mW (``[power.macro_mw]``), and the power and drop checks
-are being run again on it.
+The top's drop analysis in the whole run counted no current for the slices,
+whose views carry no power, so its pass says little. The configuration now
+gives each slice its own sign-off's 51.0 mW (``[power.macro_mw]``), and
+``signoff run --only power,ir`` on the same layout then read 418.3 mW in all
+and failed the drop:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1485 s
+            fail drop/VDD: 4.5136 % (at most 1.8), 31.6 mV at u_slice5 (199.224, 273.963)
+            fail drop/VSS: 4.7274 % (at most 1.8), 33.1 mV at u_slice0 (67.8, 56.943)
+
+The worst points sit at the slices' M6 supply pins, where the top's M7
+straps (0.544 um on a 10.8 um pitch) hand the slices' current down from the
+M8 and M9 mesh: 2.4 W/mm2 over the die, against the 1.6 W/mm2 for which the
+bump plan was sized. The sum with the slice's own 0.55% is 5.3%, against
+2.5%. Both misses stand in ``signoff/pending``; the next run widens the
+M7 straps and tightens their pitch over the slices.
