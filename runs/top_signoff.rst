@@ -28,7 +28,9 @@ Power (workload)       51.0 mW, 44.1 mW in the memories
 Top
 ---
 
-Lines from the top's run as it stood when this record was written:
+The top's run took 117 minutes with other runs on the machine and ended
+``SIGNOFF FAIL sge_top (not signed off): 25 passed; failed: drc, lvs,
+levels; open: mutants``. Its lines:
 
 ::
 
@@ -58,8 +60,34 @@ Lines from the top's run as it stood when this record was written:
     PASS  routing      6 of 6 items passed, 2313 s
     PASS  ir           2 of 2 items passed, 2402 s
 
-DRC and mutants had been running for over 40 minutes at that point. The
-mutant check is expected to stay at 25 of 30 (``signoff/pending``).
+    OPEN  mutants      1 of 2 items passed, 3883 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    FAIL  drc          3 of 4 items passed, 6991 s
+            fail rule/V6.S.1-2-3: 65473 of 'Min. spacing between V6 : 45nm' at (249.82, 121.77) in sge_top ...
+            note: the deck ran on 361 of the die's 1802 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sge_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        1 of 1 items passed, 0 s
+
+=====================  ======================================
+Figure                 Value
+=====================  ======================================
+Setup slack, SS EOL    +22.2 ps (wgrad_tready into a gradient
+                       queue count)
+Setup slack, TT        +229.6 ps
+Hold slack, FF         +12.6 ps
+Lines, branches        99.9%, 99.8%
+Cell area              9,349.1 um2, 59,418 placed cells
+Wire                   853,625 um
+=====================  ======================================
+
+The V6 markers sit in the stacked vias from the spine's M2 rails up to the
+top's M7 straps. The grid's M2-to-M7 connection draws them at the default cut
+pitch, 34 nm apart where the deck asks for 45 nm; the slice grid's M6-to-M7
+connection already has a cut pitch and is clean. The levels check looks for
+the slice's passing run under ``build/signoff/sge_slice``, where ``make
+signoff`` puts it, and this pass wrote it elsewhere. Both stand in
+``signoff/pending``.
 
 The wells item
 ~~~~~~~~~~~~~~
