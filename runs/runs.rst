@@ -130,5 +130,7 @@ Records
 - ``top_route.rst``: hold buffers, slew at the slice scan ports and trunk
   layers, from the first route to a clean one.
 - ``top_signoff.rst``: the full sign-off of both levels on run T6.
+- ``top_grid_trial.rst``: a grid trial after T6 (not committed): the V6
+  cut pitch cures the DRC markers, wider straps take off little of the drop.
 - ``signoff.csv``: the figures that the sign-off command recorded
   (``--record``), which it holds later runs to.
