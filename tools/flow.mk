@@ -227,3 +227,10 @@ $(eval $(call level_flow,top))
 # The top is synthesized and laid out against the routed slice's views
 $(top_LIBS) build/slice/abstract/sge_slice.lef:
 	$(MAKE) --no-print-directory slice-abstract
+
+# Sign-off's supply feed points, read from the routed top's M9 straps under
+# each bump pad
+build/topflow/power_sources.toml: build/topflow/final.def flow/sge_top/power_sources.tcl flow/sge_top/geometry.tcl
+	POWER_DEF=$< POWER_LEFS="$(top_IMAGE_LEFS)" POWER_SOURCES=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads 1 flow/sge_top/power_sources.tcl > build/topflow/power_sources.log 2>&1 \
+	  || { tail -5 build/topflow/power_sources.log; rm -f $@; exit 1; }
