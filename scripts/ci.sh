@@ -54,6 +54,7 @@ layout_lane() {
   step top_layout make top-final top-report top-def
   step top_routed make top-routed-check ROUTED_CPUS=0-1
   step top_floorplan make top-check
+  step top_power_sources make power-sources-check power-sources-selftest
   step top_clock_layers make top-clock-layers
   step top_wells make top-wells wells-selftest
   step top_early make top-early > build/ci/top_early.out 2>&1 &
@@ -62,6 +63,8 @@ layout_lane() {
 
   # Both levels together, and the project's own checks
   step flat_timing make flat-timing FLAT_CPUS=0-3
+  step dr4_port_register_match make port-match
+  step port_match_selftest make port-match-selftest
   step slice_scan_shift make scan-slice
   step slice_cell_mix make cell-mix-slice
   step top_cell_mix make cell-mix-top

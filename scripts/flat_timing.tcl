@@ -222,6 +222,70 @@ if {[env_or CLOCK_CHECK 0]} {
     judge "insertion_max $name" $latest $insertion_limit max
     judge "skew $name" [expr {$latest - $earliest}] $skew_limit max
   }
+
+  # Port register match
+  # Each data pin of a slice joins the top registers on one side to the
+  # slice's port registers on the other. Every such pair is compared, and the
+  # worst difference of each slice is printed with its pair. Ports that reach
+  # no register on one side (scan, clock) are counted apart.
+  set arrival_of {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set arrival_of [get_full_name [$pin instance]] [get_property $pin arrival_max_rise]
+  }
+  foreach instance $::slices {
+    set pairs 0
+    set unpaired 0
+    set worst -1.0
+    set worst_pair {}
+    foreach pin [get_pins $instance/*] {
+      if {[llength [get_property $pin clocks]] || [string match *scan_* [get_full_name $pin]]} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set outside [get_fanin -to $pin -startpoints_only -flat]
+        set inside [get_fanout -from $pin -endpoints_only -flat]
+      } else {
+        set outside [get_fanout -from $pin -endpoints_only -flat]
+        set inside [get_fanin -to $pin -startpoints_only -flat]
+      }
+      set top_registers {}
+      foreach point $outside {
+        set owner [get_full_name [$point instance]]
+        if {[level_of $owner] eq "top" && [dict exists $arrival_of $owner]} {
+          lappend top_registers $owner
+        }
+      }
+      set slice_registers {}
+      foreach point $inside {
+        set owner [get_full_name [$point instance]]
+        if {[level_of $owner] eq $instance && [dict exists $arrival_of $owner]} {
+          lappend slice_registers $owner
+        }
+      }
+      if {![llength $top_registers] || ![llength $slice_registers]} {
+        incr unpaired
+        continue
+      }
+      foreach top_register [lsort -unique $top_registers] {
+        foreach slice_register [lsort -unique $slice_registers] {
+          incr pairs
+          set difference [expr {abs([dict get $arrival_of $top_register] - [dict get $arrival_of $slice_register])}]
+          if {$difference > $worst} {
+            set worst $difference
+            set worst_pair [list [get_full_name $pin] $top_register $slice_register \
+              [dict get $arrival_of $top_register] [dict get $arrival_of $slice_register]]
+          }
+        }
+      }
+    }
+    if {!$pairs} {
+      error "flat_timing: no register pair meets at the pins of $instance"
+    }
+    lassign $worst_pair pin top_register slice_register top_arrival slice_arrival
+    puts [format "port_match %s pairs %d unpaired_pins %d worst %.1f at %s top %s %.1f slice %s %.1f" \
+      $instance $pairs $unpaired $worst $pin $top_register $top_arrival $slice_register $slice_arrival]
+  }
 }
 
 puts "failures $::failures"
