@@ -56,7 +56,11 @@ Power
 -----
 
 The block's grid is an M8 and M9 mesh. We assume 16 um bump pads on a 50 um
-pitch, with the supply fed over the M9 straps under each pad. M8 and M9 carry
+pitch, with the supply fed over the M9 straps under each pad. VDD pads are
+centred at 25 um plus multiples of 50 um in x and y from the block's lower
+left corner, and VSS pads 25 um further on in both, wherever a whole pad fits
+on the block (60 pads of each net). Four 1.8 um M9 straps run under each
+column of pads. M8 and M9 carry
 power only. The block's own static drop is within 1.8% at the top and 0.7% in
 each slice, 2.5% in all. While the engine idles every slice's clock tree is
 stopped at its root gate, and the idle standard-cell power is at most 15% of

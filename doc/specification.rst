@@ -395,7 +395,26 @@ slice has M1 and M2 rails and M5 and M6 straps that cross its SRAMs' M4
 power stripes. The 2.5% static drop is shared as 0.7% in the slice and 1.8%
 at the top, because the top's mesh carries most of the current. For the drop
 analysis the macros draw 2.0 mW per 256x64, 1.2 mW per 128x64 and 1.8 mW per
-128x64 register file.
+128x64 register file, 14.4 mW a slice, and a slice counts at the top with
+its standard cells' workload power plus those figures.
+
+A slice's current leaves it sideways on the top's M8 to the nearest bump
+columns, which can be 25 um from its centre, so M8 is as dense as its
+wide-metal spacing allows: 1.6 um straps, 1.04 um apart. The drop analysis
+takes each slice's current at the middle of each of its M6 pins, so one M7
+pair sits over each slice's centre line and the others follow at a twelfth
+of the slice pitch. Four 1.8 um M9 straps run under each pad.
+
+=====  ===========================================  ==================
+Layer  Straps                                       Direction
+=====  ===========================================  ==================
+M1/M2  rails on every row (spine and channels)      horizontal
+M7     0.544 um, VDD/VSS pairs 0.62 um apart,       vertical
+       10.953 um pitch, one pair on each slice's
+       centre line
+M8     1.6 um, 5.28 um pitch per pair               horizontal
+M9     four of 1.8 um under each bump column         vertical
+=====  ===========================================  ==================
 
 Timing grade
 ------------

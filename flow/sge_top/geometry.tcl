@@ -33,6 +33,6 @@ proc bump_centres {net die_width die_height} {
   return $centres
 }
 
-# M9 straps run under every bump column, three to a pad
-set ::bump_strap_offsets {-5.0 0.0 5.0}
-set ::bump_strap_width 1.6
+# M9 straps run under every bump column, four to a pad
+set ::bump_strap_offsets {-6.3 -2.1 2.1 6.3}
+set ::bump_strap_width 1.8

@@ -21,11 +21,28 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 straps in VDD/VSS pairs every 10.8 um, 5.4 um apart
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 straps in VDD/VSS pairs, one pair over each slice's centre line
+# Sign-off's drop analysis takes a slice's current at the middle of each of
+# its M6 supply pins, so a pair sits there, VDD just west and VSS just east of
+# the centre, and the rest follow at a twelfth of the slice pitch.
+set slice_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sge_slice"} {
+    set box [$inst getBBox]
+    lappend slice_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  }
+}
+set slice_centres [lsort -real -unique $slice_centres]
+set m7_width 0.544
+set m7_half_gap 0.31
+set m7_pitch [expr {([lindex $slice_centres end] - [lindex $slice_centres 0]) / (12.0 * ([llength $slice_centres] - 1))}]
+set m7_offset [expr {fmod([lindex $slice_centres 0] - $m7_half_gap - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2 * $m7_half_gap - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 
-# M8 straps in pairs every 12.5 um
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+# M8 straps as dense as the layer's wide-metal spacing allows
+# The slices' current reaches the bump columns sideways on M8 alone.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.04 -pitch 5.28 -offset 1.0
 
 # M9 straps under the bump columns. The VDD columns sit at 25 um plus
 # multiples of 50 um and the VSS columns 25 um further on, so one stripe
@@ -39,7 +56,8 @@ foreach strap_offset $::bump_strap_offsets {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks' V6 cuts need the same pitch as the slices' M6-to-M7 arrays.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # The default cut arrays between M8 and M9 break the deck's wire rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
