@@ -117,6 +117,46 @@ that decided something follow the table.
      - 0
      - 0
      - 4,533 cells, 3,591 macros
+   * - T7
+     - (trial after 237b3d5, not committed)
+     - top
+     - GDS, wider straps and V6 cut pitch
+     - +3.0 (routed gate)
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 
+   * - T8
+     - (trial before 076a51d)
+     - top
+     - GDS, grid for the slices' current, three M9 straps a pad
+     - +17.0 (routed gate)
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 
+   * - T9
+     - 076a51d
+     - top
+     - GDS, four M9 straps a pad, full sign-off with ``--record``
+     - +16.9 (routed gate)
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 9,344 (59,728 cells, 4.51% hold buffers)
+   * - S5
+     - 076a51d (layout as S4)
+     - slice
+     - full sign-off, rebuilt on this machine
+     - +17.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
 
 Records
 -------
@@ -132,5 +172,7 @@ Records
 - ``top_signoff.rst``: the full sign-off of both levels on run T6.
 - ``top_grid_trial.rst``: a grid trial after T6 (not committed): the V6
   cut pitch cures the DRC markers, wider straps take off little of the drop.
+- ``top_grid.rst``: the top's grid laid out again around the slices'
+  current, from 1.89% to 0.88% of drop.
 - ``signoff.csv``: the figures that the sign-off command recorded
   (``--record``), which it holds later runs to.

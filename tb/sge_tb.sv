@@ -1556,8 +1556,12 @@ module sge_tb;
     finish_run($sformatf("watchdog at %0.0f ns in test %s", watchdog_ns, test_name));
   end
 
+  // A random power-up state can pulse a slice's reset register for a cycle or
+  // two before the pins' reset arrives, which arms the design's assertions on
+  // random state. They are held off until the power-up reset has been held.
   initial begin
     int model_failures;
+    $assertoff(0, dut);
     #0.001;
     random = new(seed);
     u_wgrad.random = new(seed * 7 + 3);
@@ -1570,6 +1574,7 @@ module sge_tb;
 
     // power-up: both resets, then checking from the first synchronized cycle
     #(200.0);
+    $asserton(0, dut);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_ns(100.0);
