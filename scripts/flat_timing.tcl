@@ -223,6 +223,12 @@ if {[env_or CLOCK_CHECK 0]} {
     judge "skew $name" [expr {$latest - $earliest}] $skew_limit max
   }
 
+  # Slice clock pins
+  foreach instance $::slices {
+    set pin [get_pins $instance/clk]
+    puts [format "slice_clock_pin %s %.1f" $instance [get_property $pin arrival_max_rise]]
+  }
+
   # Port register match
   # Each data pin of a slice joins the top registers on one side to the
   # slice's port registers on the other. Every such pair is compared, and the
