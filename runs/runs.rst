@@ -174,5 +174,7 @@ Records
   cut pitch cures the DRC markers, wider straps take off little of the drop.
 - ``top_grid.rst``: the top's grid laid out again around the slices'
   current, from 1.89% to 0.88% of drop.
+- ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
+  three mutants that the ports do not show.
 - ``signoff.csv``: the figures that the sign-off command recorded
   (``--record``), which it holds later runs to.

@@ -23,16 +23,16 @@ sge_top,bench_load_end_ns,15011
 sge_top,bench_load_start_ns,14037
 sge_top,bench_nnz_per_kcycle,8000
 sge_top,bench_same_column_nnz_per_kcycle,8000
-sge_top,cell_area_um2,9349.06
+sge_top,cell_area_um2,9343.93
 sge_top,core_area_um2,172304
 sge_top,die_area_um2,175551
 sge_top,excepted_endpoints,236
 sge_top,exceptions,14
-sge_top,hold_slack_ns,0.012609
+sge_top,hold_slack_ns,0.013323
 sge_top,max_delays_ns,1.552
 sge_top,period_ns,0.952
-sge_top,power_mw,10.3485
-sge_top,setup_slack_ns,0.022187
+sge_top,power_mw,180.735
+sge_top,setup_slack_ns,0.018262
 sge_top,synth_cells,30418
 sge_top,timed_endpoints,53608
-sge_top,wire_length_um,853625
+sge_top,wire_length_um,860612
