@@ -100,4 +100,8 @@ Check                                 Result
 ``make cell-mix-top``                 SLVT 0%, hold buffers 4.51% of cell area
 ``make top-clock-layers``             229 of 230 trunk nets; one 1.1 um stub, listed
 ``make power-sources-check``          720 feed points a net, all on the straps
+``make scan-top``                     4 chains shift at their traced lengths
+                                      (4,080, 4,080, 4,081, 95)
+``make xcheck``                       0 unknown control outputs after reset
+``make top-wells``                    4,162 merged n-wells, all on a tap
 ====================================  ==============================================
