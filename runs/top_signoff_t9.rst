@@ -32,8 +32,10 @@ mutants, lvs``:
 The levels check failed because the slice's run was being made again in the
 same minutes and its folder was empty when the top's run began. Run on its
 own afterwards (``--only levels``) it passed (``PASS levels 1 of 1 items
-passed``). A second whole run of the top was started to have the verdict in
-one run; its result is in the README if it has landed.
+passed``). A second whole run of the top on the same layout, with the
+slice's run in place, took 53 minutes and ended ``SIGNOFF OPEN sge_top (not
+signed off): 28 passed; open: mutants, lvs``, with the same figures (``PASS
+levels 1 of 1``, ``PASS record 21 of 21``, ``PASS drc 3 of 3``).
 
 ======================  =============================================
 Figure                  Value
