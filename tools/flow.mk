@@ -131,7 +131,9 @@ $(1)-clock-report: $$($(1)_RESULTS)/6_final.odb
 # Clock nets above the last buffer level stay on the trunk layers
 .PHONY: $(1)-clock-layers-selftest
 $(1)-clock-layers: $$($(1)_WORK)/final.def
-	$(PYTHON) scripts/check_clock_layers.py --def $$< --layers $$($(1)_CLOCK_LAYERS)
+	status=0; for clock in $$($(1)_CLOCKS); do \
+	  $(PYTHON) scripts/check_clock_layers.py --def $$< --layers $$($(1)_CLOCK_LAYERS) --clock $$$$clock || status=1; \
+	done; exit $$$$status
 
 # Bad input: the same layout with every M5 wire moved to M3
 $(1)-clock-layers-selftest: $$($(1)_WORK)/final.def
@@ -204,6 +206,7 @@ slice_CTS_HOOKS    = flow/sge_slice/cts_pre.tcl flow/sge_slice/cts_post.tcl
 slice_FILL_HOOKS   = tools/routed_eco.tcl
 slice_IMAGE_RESOLUTION = 0.1
 slice_CLOCK_LAYERS = M5 M6
+slice_CLOCKS       = clk
 
 $(eval $(call level_flow,slice))
 
@@ -220,7 +223,8 @@ top_CTS_HOOKS  = flow/sge_top/cts_post.tcl flow/sge_top/scan_reorder.tcl
 top_IMAGE_LEFS = build/slice/abstract/sge_slice.lef
 top_IMAGE_RESOLUTION = 0.3
 top_CLOCK_LAYERS = M6 M7
-top_FILL_HOOKS = tools/routed_eco.tcl
+top_CLOCKS       = clk ring_clk
+top_FILL_HOOKS = tools/routed_eco.tcl flow/sge_top/trunk_reroute.tcl scripts/check_clock_layers.py
 
 $(eval $(call level_flow,top))
 

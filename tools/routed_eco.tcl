@@ -12,5 +12,12 @@ set_propagated_clock [all_clocks]
 repair_routed_timing -hold_margin 10 -skip_design \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Layout steps of the level on the routed database, ahead of the last mend
+if {[info exists ::env(ROUTED_ECO_STEPS)]} {
+  foreach step $::env(ROUTED_ECO_STEPS) {
+    source $step
+  }
+}
+
 set markers [finish_route]
-puts "eco: $markers router markers left after the hold repair"
+puts "eco: $markers router markers left after the hold repair and the level's own steps"
