@@ -373,13 +373,24 @@ register of both levels within 120 ps.
 
 The slice's timing views are written without derates, so that the top
 applies the grade once to the slice's arcs, and the tree builder takes each
-slice's own latency from its view. On the routed top (run T6 in ``runs/``),
-``clk`` reaches the slice pins at 300 to 313 ps and the top's registers at
-545 to 605 ps at SS end of life. Over every register of both levels the
-insertion is 600.7 ps and the spread 57.4 ps. The slice pins miss their
-250 ps budget by up to 21 ps without derate, which the slices' own trees take
-back. Every clock net above the last buffer level at the top is routed on M6
-and M7.
+slice's own latency from its view. On the routed top (run T11 in ``runs/``),
+``clk`` reaches the slice pins at 272.5 to 299.7 ps and the top's registers at
+553.2 to 609.3 ps at SS end of life. Over every register of both levels the
+insertion is 609.3 ps and the spread 64.5 ps. The slice pins miss their
+250 ps budget by up to 9 ps without derate, which the slices' own trees take
+back, and the crossbar stages meet their slices' port registers within
+48.7 ps, not 30 ps.
+
+Every clock net above the last buffer level runs on the trunk layers, M6 and
+M7 at the top and M5 and M6 in a slice. The check of the routed layout allows
+each pin of such a net 0.3 um of wire on the lower layers. A tree cell's pins
+are on M1, and its wire climbs through M2 to M5 to a free trunk track, which
+0.3 um finds within one cell row (0.27 um) of the pin. A trunk can lose that
+track where it crosses the spine's strap pairs. Their via stacks land on every
+rail, and a trunk on M6 with the tree's double spacing then finds no track
+between them, so the router steps it over on M5 at each pair. After detailed
+routing, a scripted step routes every trunk net that fails the check again
+with the default spacing.
 
 The clock-enable and reset port registers of a slice sit on an ungated
 branch whose latency matches the mean of the gated port registers, to meet
@@ -396,7 +407,11 @@ power stripes. The 2.5% static drop is shared as 0.7% in the slice and 1.8%
 at the top, because the top's mesh carries most of the current. For the drop
 analysis the macros draw 2.0 mW per 256x64, 1.2 mW per 128x64 and 1.8 mW per
 128x64 register file, 14.4 mW a slice, and a slice counts at the top with
-its standard cells' workload power plus those figures.
+its standard cells' workload power plus those figures. The slice's own drop
+analysis adds these figures to the power that the memories' Liberty views give
+on the workload (2.5, 2.5 and 4.9 mW a macro), so it counts 44.1 mW of memory
+power where the budget assumes 14.4 mW. That judges the slice with more
+current than the budget, and it still meets its 0.7% (0.55% in run S5).
 
 A slice's current leaves it sideways on the top's M8 to the nearest bump
 columns, which can be 25 um from its centre, so M8 is as dense as its

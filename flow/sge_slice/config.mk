@@ -9,6 +9,8 @@ SLICE_FLOW = flow/sge_slice
 export SDC_FILE = constraints/sge_slice.sdc
 export CORNER   = WC
 export ASAP7_USE_VT = LVT RVT
+# One tap master at both levels, so that the top's well check knows the slices' taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \

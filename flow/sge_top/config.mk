@@ -23,6 +23,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Corner and cells
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT
+# One tap master at both levels, so that the top's well check knows the slices' taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 
 # Die and core
 # Two rows of four slices face a horizontal spine, with plain channels of
@@ -102,8 +104,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing
 # The router's last markers and hold on extracted wires are mended on the
-# routed database before fill.
+# routed database before fill, and trunk nets that left M6 and M7 are routed
+# again.
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/tools/routed_eco.tcl
+export ROUTED_ECO_STEPS = $(TOP_FLOW_DIR)/trunk_reroute.tcl
+export CLOCK_LAYERS_CHECK = $(PROJECT_ROOT)/scripts/check_clock_layers.py
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_layers.tcl
 
 # Supply mesh resistance
