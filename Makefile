@@ -8,8 +8,10 @@ include tools/equiv.mk
 include tools/power.mk
 include tools/flat.mk
 include tools/routed.mk
+include tools/slice_monitor.mk
 
-.PHONY: all model bench ci signoff clean mutant-proofs own-checks top-wells wells-selftest port-match port-match-selftest power-sources-check power-sources-selftest
+.PHONY: all model bench ci signoff clean mutant-proofs own-checks top-wells wells-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
+  slice-utilization slice-utilization-selftest cell-breakdown cell-breakdown-selftest
 
 all: slice-final slice-abstract top-final
 

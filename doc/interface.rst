@@ -341,3 +341,106 @@ Port                   Dir  Width  Function
 ``status_ready``       out  1      primed to issue
 ``status_acc_idle``    out  1      accumulate pipeline empty, last write landed
 =====================  ===  =====  ==============================================
+
+The relations below hold at every slice and are what the top may rely on. An
+input is *taken at edge n* when the slice's port register captures it on
+rising edge n of ``clk``, and an output is *seen at edge n* when the top's
+register captures it on that edge, so an output that the slice changes on
+edge n is first seen at edge n+1.
+
+``rst_n`` and ``ctrl_clock_en`` are registered on the slice's ungated clock
+branch, and every other port register sits behind its root clock gate. The
+gate is open on an edge when ``ctrl_clock_en`` was taken high at the edge
+before, and on every edge of a reset. The top raises ``ctrl_clock_en`` four
+cycles before it sends a ``ctrl_start`` or a request and lowers it eight
+cycles after the last demand, so each relation falls on open edges.
+
+Requests and the gather return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===================================================  ========
+``req_in_op``   Output on ``gather_out``                             Latency
+==============  ===================================================  ========
+0 accumulate    activation row at ``req_in_addr[7:0]``               3 edges
+1 load          none
+2 unload        accumulator half row at ``req_in_addr[8:0]``, which  3 edges
+                is written to zero on the same edge
+==============  ===================================================  ========
+
+The latency is fixed. An accumulate or unload taken at edge n is seen on
+``gather_out`` at edge n+3, whatever the accumulate loop is doing, and
+``gather_out_valid`` is never high at an edge that does not match such a
+request three edges earlier. In the specification's pipeline this is the
+``req_in`` register at edge 4, the activation read at edge 5 and the
+``gather_out`` register at edge 6, seen by the top's gather register at
+edge 7.
+
+Layer start and ``status_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``status_ready`` is low from reset until the slice is primed for a layer. If
+``ctrl_start`` is taken at edge n, the row queue fetches its three rows, and
+``status_ready`` is seen low through edge n+6 and high from edge n+7. The
+time does not depend on ``ENTRIES``, ``ROWS`` or the memories' contents. It
+stays high until the layer's last entry has been issued: if the
+``ENTRIES``-th ``ctrl_issue_en`` after the start is taken at edge m,
+``status_ready`` is seen high at edge m+1 and low from edge m+2 until seven
+edges after the next ``ctrl_start``. It is never high before the row queue is
+full.
+
+Accumulates and ``status_acc_idle``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accumulate puts one product into the owner's pairing stage, in the
+order in which the accumulates are taken. The product waits there until an
+event in the table releases it. Because a pair leaves the stage whole, the
+product that waits always opens a new pair.
+
+=====================================================  ============
+Event                                                  Release edge
+=====================================================  ============
+the next accumulate, taken at edge p, is to the same   p, both
+column (the two form a pair)
+the next accumulate, taken at edge p, is to another    p
+column
+``ctrl_drain`` taken at edge d with no accumulate at   d
+that edge
+the product's own accumulate is taken with             d+1
+``ctrl_drain`` at edge d and does not pair
+=====================================================  ============
+
+A product whose accumulate was taken at edge n and which is released at edge
+r is in flight from edge n+2 through edge r+6. After its release it passes
+the pair adder and the fetch, align and norm stages, and its write lands on
+edge r+6.
+``status_acc_idle`` is seen low at every edge at which some product is in
+flight, and high at every other edge. Loads and unloads do not change it.
+
+For example, take a lone accumulate to column 5 at edge 100. It waits in the
+pairing stage, and ``status_acc_idle`` is seen low from edge 102. If the next
+accumulate, also to column 5, comes at edge 140, the two are released as a
+pair and ``status_acc_idle`` is seen high again at edge 147. A drain alone at
+edge 140 gives the same. If the drain comes at edge 140 together with an
+accumulate to column 9, the first product is released at 140 and the second at
+141, and ``status_acc_idle`` is seen high at edge 148. After a layer's drain
+it therefore rises at edge d+7 or d+8. It can also rise during a layer, seven
+edges after a pair has left the pairing stage with nothing behind it.
+
+Reset
+~~~~~
+
+``rst_n`` comes from a top register, and the slice registers it once more
+before it acts. If ``rst_n`` is taken low at edge n, then from edge n+2
+``req_out_valid``, ``gather_out_valid``, ``grad_valid`` and ``status_ready``
+are seen low and ``status_acc_idle`` is seen high. They stay so through the
+first edge after ``rst_n`` is taken high again, which covers the first cycle
+after the release. At edge n+1 the outputs may still show the cycle before the
+reset. A request or control pulse taken while ``rst_n`` is low, or at the
+edge where it is first taken high again, is dropped, and every product in
+flight is lost.
+
+A monitor bound to each ``sge_slice`` instance checks these relations on
+every ``clk`` edge of the testbench's twelve runs in the simulator (run record
+*Slice port monitor and the top's mutant draw*). The sign-off command's bench
+runs without it, because that command takes no bench that reaches inside the
+design.
