@@ -67,18 +67,78 @@ power-sources-selftest: build/topflow/power_sources.toml
 	@grep FAIL build/topflow/selftest/moved_point.out | head -3
 	@echo "PASS feed point self-test: a point off its strap fails"
 
+# Slice utilization on the routed DEF, fill and decap left out
+UTILIZATION_DEF ?= build/slice/final.def
+UTILIZATION_DIR ?= build/utilization
+
+slice-utilization: $(UTILIZATION_DEF)
+	$(PYTHON) scripts/check_floorplan.py --level slice --def $< --utilization
+
+# Bad inputs: the routed slice without its scan flops, with each of them
+# twice, and in a die 10.8 um taller (DEF units of 1 nm), whose core grows
+# with it
+slice-utilization-selftest: $(UTILIZATION_DEF)
+	mkdir -p $(UTILIZATION_DIR)
+	flops=$$(grep -c '^ *- [^ ]* SDF' $<); \
+	awk -v flops=$$flops '/^COMPONENTS [0-9]+ ;/ { $$2 -= flops } !/^ *- [^ ]* SDF/' $< > $(UTILIZATION_DIR)/no_flops.def && \
+	awk -v flops=$$flops '/^COMPONENTS [0-9]+ ;/ { $$2 += flops } { print } /^ *- [^ ]* SDF/ { sub(/- /, "- copy_"); print }' \
+	  $< > $(UTILIZATION_DIR)/flops_twice.def
+	awk '/^DIEAREA / { $$8 += 10800 } { print }' $< > $(UTILIZATION_DIR)/taller_die.def
+	@for case in no_flops flops_twice taller_die; do \
+	  if $(PYTHON) scripts/check_floorplan.py --level slice --def $(UTILIZATION_DIR)/$$case.def --utilization \
+	    > $(UTILIZATION_DIR)/$$case.log 2>&1; then \
+	    echo "FAIL utilization self-test: $$case passed"; exit 1; fi; \
+	  grep -H "FAIL  utilization" $(UTILIZATION_DIR)/$$case.log \
+	    || { echo "FAIL utilization self-test: $$case failed before its figure"; tail -3 $(UTILIZATION_DIR)/$$case.log; exit 1; }; \
+	done
+	@echo "PASS utilization self-test: the slice without its scan flops, with them twice and in a taller die fails"
+
+# Placed cells of both routed levels by kind
+BREAKDOWN_TOP_DEF   ?= build/topflow/final.def
+BREAKDOWN_SLICE_DEF ?= build/slice/final.def
+BREAKDOWN_SLICE_LEF ?= build/slice/abstract/sge_slice.lef
+BREAKDOWN_DIR       ?= build/cellcount
+
+cell-breakdown: $(BREAKDOWN_TOP_DEF) $(BREAKDOWN_SLICE_DEF) $(BREAKDOWN_SLICE_LEF)
+	$(PYTHON) scripts/cell_breakdown.py --def $(BREAKDOWN_TOP_DEF) $(foreach lef,$(CELL_LEFS) $(BREAKDOWN_SLICE_LEF),--lef $(lef))
+	$(PYTHON) scripts/cell_breakdown.py --def $(BREAKDOWN_SLICE_DEF) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# Bad inputs, each from the routed slice: a hold buffer on a master that no
+# LEF holds, a repeater under a name that no rule knows, and a clock tree
+# buffer renamed as a repeater, which the clock nets give away
+cell-breakdown-selftest: $(BREAKDOWN_SLICE_DEF)
+	mkdir -p $(BREAKDOWN_DIR)/selftest
+	sed '0,/^\( *- hold[0-9]* [A-Za-z0-9]*\)_ASAP7_75t_[A-Z]*/s//\1_UNKNOWN/' $< > $(BREAKDOWN_DIR)/selftest/unknown_master.def
+	sed '0,/^\( *- \)rebuffer\([0-9]\)/s//\1spare\2/' $< > $(BREAKDOWN_DIR)/selftest/unknown_name.def
+	name=$$(grep -m1 -o '^ *- clkbuf_[^ ]*' $< | sed 's/^ *- //'); \
+	sed -e "s/^\( *- \)$$name /\1rebuffer999999 /" -e "s/( $$name /( rebuffer999999 /g" $< > $(BREAKDOWN_DIR)/selftest/clock_repeater.def
+	@for case in unknown_master:"no LEF class" unknown_name:"meet no rule" clock_repeater:"cells on clock nets differ"; do \
+	  file=$(BREAKDOWN_DIR)/selftest/$${case%%:*}.def; \
+	  if cmp -s $< $$file; then echo "FAIL cell breakdown self-test: $${case%%:*} is the routed DEF unchanged"; exit 1; fi; \
+	  if $(PYTHON) scripts/cell_breakdown.py --def $$file $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $${file%.def}.log 2>&1; then \
+	    echo "FAIL cell breakdown self-test: $${case%%:*} passed"; exit 1; fi; \
+	  grep -H "FAIL cell breakdown: .*$${case#*:}" $${file%.def}.log \
+	    || { echo "FAIL cell breakdown self-test: $${case%%:*} failed for another reason"; tail -3 $${file%.def}.log; exit 1; }; \
+	done
+	@echo "PASS cell breakdown self-test: an unknown master, an unknown name and a clock buffer named as a repeater fail"
+
 # Every own check beside sign-off, the top's scan shift and the summed drop
 # included; ir-sum reads the reports that make signoff writes
-own-checks: checks flat-timing port-match idle-power ir-sum top-wells
+own-checks: checks flat-timing port-match idle-power ir-sum top-wells slice-utilization cell-breakdown \
+  slice-clock-layers top-clock-layers power-sources-check
 
 # Everything that CI runs on a landing
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off of every level, slice first
-signoff:
-	signoff run signoff/sge_slice.toml
-	signoff run signoff/sge_top.toml
+# Both levels from the committed files, the sign-off command on each, the
+# slice first, and then every own check. The top is judged only once the
+# slice has passed on the same GDS.
+SIGNOFF_ARGS ?=
+signoff: all
+	signoff run signoff/sge_slice.toml $(SIGNOFF_ARGS)
+	status=0; signoff run signoff/sge_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*

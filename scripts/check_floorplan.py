@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its layout settings to the floorplan and scan targets."""
+"""Hold a level's layout and settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -20,7 +20,8 @@ LEF_FILES = [
 # Expectations of each level. A level adds its own entry; every key is checked.
 LEVELS = {
     "slice": {
-        "utilization": (0.45, 0.62),
+        # held on the routed DEF (--utilization), fill and decap left out
+        "utilization": (0.61, 0.63),
         "port_edge": "N",
         "far_edge_ports": r"^scan_(in|out)\[",
         "clock_port": "clk",
@@ -96,8 +97,10 @@ class Result:
             print(f"  FAIL  {what}")
 
 
-def read_lef_sizes():
+def read_lef():
+    """Size and class of every macro and site, by name."""
     sizes = {}
+    classes = {}
     for name in LEF_FILES:
         path = os.path.join(PLATFORM, name)
         macro = None
@@ -106,13 +109,15 @@ def read_lef_sizes():
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] in ("MACRO", "SITE") and len(words) > 1:
                     macro = words[1]
                 elif words[0] == "SIZE" and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and macro:
+                    classes[macro] = " ".join(words[1:]).rstrip(" ;")
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return sizes
+    return sizes, classes
 
 
 def statements(text, section):
@@ -124,7 +129,7 @@ def statements(text, section):
     return [s.strip() for s in body.split(";") if s.strip().startswith("-")]
 
 
-def read_def(path):
+def read_def(path, sections=("PINS", "NETS")):
     with open(path) as handle:
         text = handle.read()
     design = {}
@@ -135,10 +140,14 @@ def read_def(path):
     dbu = float(units.group(1))
     design["die"] = [int(v) / dbu for v in die.groups()]
 
-    if not re.search(r"^ROW ", text, re.M):
-        raise SystemExit("check_floorplan: the DEF has no rows")
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \w+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
+    if not rows or len(rows) != len(re.findall(r"^ROW ", text, re.M)):
+        raise SystemExit("check_floorplan: the DEF has no rows, or rows that cannot be read")
+    design["rows"] = [(site, int(x) / dbu, int(y) / dbu, int(nx), int(ny), int(sx) / dbu, int(sy) / dbu)
+                      for site, x, y, nx, ny, sx, sy in rows]
 
     components = {}
+    declared = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
     for statement in statements(text, "COMPONENTS"):
         words = statement.split()
         name, master = words[1].replace("\\", ""), words[2]
@@ -146,7 +155,11 @@ def read_def(path):
         if not place:
             raise SystemExit(f"check_floorplan: component {name} is not placed")
         components[name] = (master, int(place.group(2)) / dbu, int(place.group(3)) / dbu, place.group(4))
+    if len(components) != int(declared.group(1)):
+        raise SystemExit(f"check_floorplan: COMPONENTS says {declared.group(1)}, found {len(components)}")
     design["components"] = components
+    if "PINS" not in sections:
+        return design
 
     pins = {}
     for statement in statements(text, "PINS"):
@@ -190,21 +203,52 @@ def edge_of(x, y, die):
     return min(distances, key=distances.get)
 
 
-def check_utilization(design, sizes, target, result):
-    core = design["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    area = 0.0
-    for master, _, _, _ in design["components"].values():
-        if master not in sizes:
-            raise SystemExit(f"check_floorplan: no LEF size for {master}")
-        if master.startswith("TAPCELL") or master.startswith("FILLER") or master.startswith("DECAP"):
-            continue
-        width, height = sizes[master]
-        area += width * height
-    utilization = area / core_area
+def routed_core(design, sizes):
+    """The die less the core margin, the margin read from the rows."""
+    # The west memory column stands on the core edge and leaves no row beside
+    # it, so the rows' narrowest margin to the die is taken on every side.
+    boxes = []
+    for site, x, y, nx, ny, sx, sy in design["rows"]:
+        if site not in sizes:
+            raise SystemExit(f"check_floorplan: no LEF size for site {site}")
+        width, height = sizes[site]
+        boxes.append((x, y, x + (nx - 1) * sx + width, y + (ny - 1) * sy + height))
+    die = design["die"]
+    margin = min(min(b[0] for b in boxes) - die[0], min(b[1] for b in boxes) - die[1],
+                 die[2] - max(b[2] for b in boxes), die[3] - max(b[3] for b in boxes))
+    if margin < 0:
+        raise SystemExit("check_floorplan: a row reaches outside the die")
+    return [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+
+
+def check_utilization(design, sizes, classes, target, result):
+    core = routed_core(design, sizes)
+    width, height = core[2] - core[0], core[3] - core[1]
+    core_area = width * height
+
+    # Area by LEF class
+    kinds = {"CORE": "cells", "CORE TIEHIGH": "cells", "CORE TIELOW": "cells",
+             "CORE WELLTAP": "taps", "BLOCK": "macros", "CORE SPACER": "fill"}
+    area = {kind: 0.0 for kind in kinds.values()}
+    count = {kind: 0 for kind in kinds.values()}
+    for name, (master, _, _, _) in design["components"].items():
+        if master not in sizes or master not in classes:
+            raise SystemExit(f"check_floorplan: no LEF size or class for {master} ({name})")
+        kind = kinds.get(classes[master])
+        if kind is None:
+            raise SystemExit(f"check_floorplan: {master} ({name}) has LEF class {classes[master]}, not counted or left out")
+        area[kind] += sizes[master][0] * sizes[master][1]
+        count[kind] += 1
+    used = area["cells"] + area["taps"] + area["macros"]
+    utilization = used / core_area
+
+    print(f"  cells {area['cells']:.2f} um2 ({count['cells']}), taps {area['taps']:.2f} um2 ({count['taps']}), "
+          f"macros {area['macros']:.2f} um2 ({count['macros']}); fill and decap left out ({count['fill']})")
+    print(f"  core ({core[0]:.3f}, {core[1]:.3f}) to ({core[2]:.3f}, {core[3]:.3f}), "
+          f"{width:.3f} x {height:.3f} = {core_area:.2f} um2, die less a {core[0] - design['die'][0]:.3f} um margin")
     low, high = target
     result.check(low <= utilization <= high,
-                 f"utilization {utilization:.1%} of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core, "
+                 f"utilization {100 * utilization:.2f}% = {used:.2f} / {core_area:.2f} um2, "
                  f"expected {low:.0%} to {high:.0%}")
 
 
@@ -480,12 +524,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config")
     parser.add_argument("--slice-lef", default="build/slice/abstract/sge_slice.lef")
+    parser.add_argument("--utilization", action="store_true", help="only the utilization, on the routed DEF")
     args = parser.parse_args()
     expect = LEVELS[args.level]
+    sizes, classes = read_lef()
 
-    sizes = read_lef_sizes()
+    # Routed utilization
+    if args.utilization:
+        if "utilization" not in expect:
+            raise SystemExit(f"check_floorplan: no utilization target for {args.level}")
+        design = read_def(args.def_file, sections=())
+        result = Result()
+        print(f"check_floorplan: {args.level} utilization, {args.def_file}")
+        check_utilization(design, sizes, classes, expect["utilization"], result)
+        verdict = "FAIL" if result.failures else "PASS"
+        print(f"check_floorplan: {verdict}, utilization of {args.level}")
+        return 1 if result.failures else 0
+
+    if not args.config:
+        parser.error("--config is needed for the floorplan and scan checks")
     design = read_def(args.def_file)
     settings = read_settings(args.config)
     if args.level == "top":
@@ -506,7 +565,6 @@ def main():
     design["core"] = [float(v) for v in settings["CORE_AREA"].split()]
     result = Result()
     print(f"check_floorplan: {args.level}, {args.def_file}")
-    check_utilization(design, sizes, expect["utilization"], result)
     check_macros(design, sizes, expect, result)
     check_pins(design, expect, result)
     check_chains(design, expect, result)

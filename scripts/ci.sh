@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Every landing: bench, mutants and coverage, the flow at full size through
 # routing and GDS at both levels, the routed gate, early sign-off, floorplan
-# and scan targets, equivalence, flat timing and the project's own checks.
+# and scan targets, routed slice utilization, equivalence, flat timing and
+# the project's own checks.
 # The top's scan shift (ten minutes) runs with make checks, outside CI.
 # A step that fails stops the landing unless signoff/pending lists it under
 # its own key. Function and layout run as two lanes side by side.
@@ -47,6 +48,7 @@ layout_lane() {
   step slice_routed make slice-routed-check ROUTED_CPUS=0-1
   step slice_floorplan make slice-check
   step slice_clock_layers make slice-clock-layers
+  step slice_utilization make slice-utilization slice-utilization-selftest
   step slice_early make slice-early > build/ci/slice_early.out 2>&1 &
   local slice_early_pid=$!
   step slice_equivalence make slice-equiv
@@ -69,6 +71,7 @@ layout_lane() {
   step slice_scan_shift make scan-slice
   step slice_cell_mix make cell-mix-slice
   step top_cell_mix make cell-mix-top
+  step cell_breakdown make cell-breakdown cell-breakdown-selftest
   step idle_power make idle-power idle-power-selftest POWER_CPUS=0-2 POWER_THREADS=3
   step self_tests make routed-check-selftest flat-timing-selftest cell-mix-selftest slice-clock-layers-selftest \
     ROUTED_CPUS=0-1 FLAT_CPUS=0-3
