@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in
-it and worked only from the statement of work and the plan. Each finding
+The plan was reviewed before any design work, from the statement of work and
+the plan alone. Each finding
 below came with a failing case, was checked against the kit's LEF and Liberty
 files, and led to the fix shown. No requirement was eased. A second reading
 of the plan added the cases S1 to S4. The last column names the test or run

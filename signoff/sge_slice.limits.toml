@@ -29,3 +29,12 @@ top_supply_layer = "M6"
 fakeram_256x64 = 2.0
 fakeram7_128x64 = 1.2
 fakeregfile_128x64 = 1.8
+
+# Outline at the specification's 62% utilization, within one point either
+# way: 8,124 um2 of routed cells and macros over a core 105.84 um tall (392
+# rows, set by the requester's macro column) with a 1.08 um margin gives
+# 13,391 um2 at 63% and 13,823 um2 at 61%.
+[[goal]]
+figure = "die_area_um2"
+min = 13391
+max = 13823

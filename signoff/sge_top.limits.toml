@@ -59,3 +59,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_nnz_per_kcycle"
 min = 7900
+
+# Outline: four slices at their largest outline (127.99 x 108.0 um) across,
+# 4.05 um plain channels, and the 1.6:1 ratio give 532.1 x 332.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 177000

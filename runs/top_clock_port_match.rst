@@ -1,0 +1,70 @@
+Top: clock tree balanced against the slices' port registers (run T10)
+=====================================================================
+
+The plan matches the top's registers that face a slice to that slice's port
+registers within 30 ps. On run T9 the worst pair was 48.7 ps: the tree builder
+balances the top's registers against each slice's clock pin plus the slice's
+clock tree path from its timing view, which is the latency of the slice's
+latest register, so the request and gather crossbar stages clocked at 595 to
+601 ps and the slices' port registers at 551 to 577 ps (SS end of life, flat
+timing over both levels).
+
+Attempt
+-------
+
+Run T10 gave the tree builder a copy of each slice view whose clock tree
+paths carried the port registers' latency instead. The abstract step found
+the 376 port registers of the slice (every register that an input port
+reaches or that drives an output port, scan and clock ports aside) and took
+the middle of their latency range as the target: at the slow corner 226.0 to
+243.8 ps against 243.9 ps for the latest register, so the copy moved the
+target 9.1 ps earlier (9.3 ps fast, 8.4 ps typical). Both clock tree paths,
+rising and falling, carried the shifted rising table. The timing arcs of the
+copy are the view's, and the placed top timed the same with either view
+(worst setup 2.15 ps and hold 14.43 ps at the tree stage in both). The tap
+master changed in the same run. Run T11 is the same layout without the copy,
+and it gave T9's tree and figures again (flat setup +6.3 ps, insertion
+609.3 ps, spread 64.5 ps, worst pair 48.7 ps), so the change below comes
+from the target alone.
+
+Result
+------
+
+Flat timing over both levels (``make flat-timing``, ``make port-match``):
+
+====================================  ==================  ==================
+Figure                                T9                  T10
+====================================  ==================  ==================
+Setup, SS end of life                 +6.3 ps             -16.2 ps
+Setup, SS fresh                       +74.3 ps            +53.9 ps
+Hold, FF end of life                  +12.9 ps            +1.5 ps
+Hold, FF fresh                        +12.9 ps            +6.7 ps
+Top registers                         553.5 to 609.6 ps   527.1 to 578.9 ps
+Slice clock pins                      272.8 to 300.0 ps   276.3 to 304.8 ps
+Insertion, spread                     609.6, 64.5 ps      597.8, 70.6 ps
+Worst port register pair              48.7 ps             52.4 ps
+====================================  ==================  ==================
+
+Worst paths, SS end of life setup and FF end of life hold:
+
+::
+
+    T9   setup  +6.3  u_slice2/u_lanes.product_q[2][23] -> u_slice2/u_lanes.u_add_high.aligned_q[25]
+    T9   hold  +12.9  u_slice5/u_replay.req_out_grad[37] -> u_slice5/u_outstanding.store_row[9][43] (SI)
+    T10  setup -16.2  router_rx_tdata[1] -> u_link.u_load.last_taken
+    T10  hold   +1.5  u_wgrad.wgrad_tkeep[28] -> wgrad_tkeep[28]
+
+The top's registers came 26 to 31 ps earlier, three times the 9 ps that the
+target moved, while the slice pins stayed where they were. The pairs then
+missed the other way: the gather crossbar's input registers clocked at
+545.2 ps against the slices' gather output registers near 595 ps (52.4 ps).
+The router link's input paths and the weight-gradient outputs lost their
+margin, because the port budgets count from the mean register arrival over
+both levels, which the slices' later registers now set. The tree's own
+spread over the top's registers (52 ps in T10, 56 ps in T9) is as wide as the
+mismatch, so a per-slice target moves all of the top's registers at once and
+cannot bring each crossbar stage within 30 ps of its slice.
+
+The copy was dropped, and the flow balances against the views as before.
+The plan's 30 ps and 250 ps stay open in ``signoff/pending`` with the figures
+of the layout that the closing sign-off ran on.
