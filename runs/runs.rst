@@ -147,6 +147,26 @@ that decided something follow the table.
      - 0
      - 0
      - 9,344 (59,728 cells, 4.51% hold buffers)
+   * - T10
+     - (trial after 91bed51, not committed)
+     - top
+     - GDS, one tap master, tree balanced against the slices' port registers
+     - -16.2 (flat, SS end of life)
+     - 
+     - +1.5 (flat, FF)
+     - 0
+     - 0
+     - 
+   * - T11
+     - d19ef10
+     - top
+     - GDS, one tap master, trunk reroute step
+     - +16.8 (routed gate)
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 9,344 (59,728 cells)
    * - S5
      - 076a51d (layout as S4)
      - slice
@@ -174,6 +194,13 @@ Records
   cut pitch cures the DRC markers, wider straps take off little of the drop.
 - ``top_grid.rst``: the top's grid laid out again around the slices'
   current, from 1.89% to 0.88% of drop.
+- ``top_lvs_taps.rst``: the LVS wells item and the tap master of each level.
+- ``top_clock_port_match.rst``: the top's tree balanced against the slices'
+  port registers (run T10), and why it was dropped.
+- ``top_mutants_monitor.rst``: the slice port contract, its monitor and the
+  mutant draw run again.
+- ``cell_breakdown.rst``: placed cells of both levels by kind, and slice
+  utilization.
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
   three mutants that the ports do not show.
 - ``signoff.csv``: the figures that the sign-off command recorded
