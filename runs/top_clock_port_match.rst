@@ -65,6 +65,22 @@ spread over the top's registers (52 ps in T10, 56 ps in T9) is as wide as the
 mismatch, so a per-slice target moves all of the top's registers at once and
 cannot bring each crossbar stage within 30 ps of its slice.
 
+Why the two budgets conflict
+----------------------------
+
+On T11 each slice's port registers clock about 278 ps after its clock pin at
+SS end of life (240 ps nominal), and the crossbar stages at 595 to 601 ps. For
+every pair to fall within 30 ps, each slice pin would have to sit near
+599 - 278 = 321 ps, that is 21 to 49 ps later than now and 277 ps nominal,
+against the 250 ps pin budget. Both budgets can hold together only if the
+top's tree reaches its own registers by about 490 ps nominal (250 + 240),
+where it now takes 519 ps. A probe on T11's tree stage (placement
+parasitics, not carried to routing) put one ``BUFx4f`` ahead of each early
+slice pin: the pins then read 29.7 ps apart before and the buffer added about
+30 ps, so it can even out the pins only in steps of that size, and each step
+that helps the pairs adds to the pin budget's miss. No layout was made from
+it.
+
 The copy was dropped, and the flow balances against the views as before.
 The plan's 30 ps and 250 ps stay open in ``signoff/pending`` with the figures
 of the layout that the closing sign-off ran on.
