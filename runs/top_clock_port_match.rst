@@ -70,9 +70,10 @@ Why the two budgets conflict
 
 On T11 each slice's port registers clock about 278 ps after its clock pin at
 SS end of life (240 ps nominal), and the crossbar stages at 595 to 601 ps. For
-every pair to fall within 30 ps, each slice pin would have to sit near
-599 - 278 = 321 ps, that is 21 to 49 ps later than now and 277 ps nominal,
-against the 250 ps pin budget. Both budgets can hold together only if the
+every pair to fall within 30 ps, each slice pin would have to sit at
+599 - 278 - 30 = 291 ps or later (251 ps nominal), and at 321 ps (277 ps
+nominal) to leave the pairs room on both sides, while the pin budget allows
+250 ps nominal. Both budgets can hold together only if the
 top's tree reaches its own registers by about 490 ps nominal (250 + 240),
 where it now takes 519 ps. A probe on T11's tree stage (placement
 parasitics, not carried to routing) put one ``BUFx4f`` ahead of each early
