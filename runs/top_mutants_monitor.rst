@@ -177,3 +177,10 @@ What is not covered
   monitor does not model. The data on ``gather_out`` is not checked.
 - The relations assume that the slice's root clock gate is open, and the
   monitor does not look at ``ctrl_clock_en``.
+
+A run of the mutant check alone with ``patience = 10`` in a copy of the top's
+configuration (``--out build/so_mutants_p10``, 1,067 s) gave the same draw
+and verdicts, 25 of 30. The proofs of the survivors still ran under a 20 s
+CPU limit and ended with empty logs, so the setting does not reach them. It
+was not kept.
+
