@@ -177,6 +177,26 @@ that decided something follow the table.
      - 0
      - 0
      - 4,533 cells, 3,591 macros
+   * - C1
+     - e040d46 (clean clone)
+     - slice
+     - ``make signoff``: full sign-off, layout as S5, SIGNOFF PASS
+     - +17.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
+   * - C1
+     - e040d46 (clean clone)
+     - top
+     - ``make signoff``: full sign-off, layout as T11, SIGNOFF OPEN (mutants)
+     - +18.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 9,344 (59,728 cells)
 
 Records
 -------
@@ -201,6 +221,8 @@ Records
   mutant draw run again.
 - ``cell_breakdown.rst``: placed cells of both levels by kind, and slice
   utilization.
+- ``closing_signoff.rst``: the closing ``make signoff`` on a clean clone,
+  with its own checks (run C1).
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
   three mutants that the ports do not show.
 - ``signoff.csv``: the figures that the sign-off command recorded

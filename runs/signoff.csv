@@ -32,7 +32,7 @@ sge_top,hold_slack_ns,0.013323
 sge_top,max_delays_ns,1.552
 sge_top,period_ns,0.952
 sge_top,power_mw,180.735
-sge_top,setup_slack_ns,0.018262
+sge_top,setup_slack_ns,0.01866
 sge_top,synth_cells,30418
 sge_top,timed_endpoints,53608
-sge_top,wire_length_um,860612
+sge_top,wire_length_um,860611
