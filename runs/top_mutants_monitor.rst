@@ -180,7 +180,7 @@ What is not covered
 
 A run of the mutant check alone with ``patience = 10`` in a copy of the top's
 configuration (``--out build/so_mutants_p10``, 1,067 s) gave the same draw
-and verdicts, 25 of 30. The proofs of the survivors still ran under a 20 s
-CPU limit and ended with empty logs, so the setting does not reach them. It
-was not kept.
+and verdicts, 25 of 30. The survivors' proof commands (``proofs/*.log.cmd``)
+still carry a 20 s CPU limit, so the setting does not reach them. It was not
+kept.
 
