@@ -230,7 +230,7 @@ $(eval $(call level_flow,top))
 
 # The top is synthesized and laid out against the routed slice's views
 $(top_LIBS) build/slice/abstract/sge_slice.lef:
-	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory slice-final slice-abstract
 
 # Sign-off's supply feed points, read from the routed top's M9 straps under
 # each bump pad
