@@ -167,6 +167,16 @@ that decided something follow the table.
      - 0
      - 0
      - 9,344 (59,728 cells)
+   * - T12
+     - (trial after 98d3f33, not committed)
+     - top
+     - GDS, tree skew bounded at 30 ps
+     - +6.3 (flat, SS end of life)
+     - 
+     - +12.9 (flat, FF)
+     - 0
+     - 0
+     - 
    * - S5
      - 076a51d (layout as S4)
      - slice

@@ -82,6 +82,32 @@ slice pin: the pins then read 29.7 ps apart before and the buffer added about
 that helps the pairs adds to the pin budget's miss. No layout was made from
 it.
 
-The copy was dropped, and the flow balances against the views as before.
+A bound on the tree's skew (run T12)
+------------------------------------
+
+The tree builder spends skew on setup unless its skew is bounded, and the
+crossbar stages sat at the late end of the top's registers. Run T12 built the
+top's tree with a bound of 30 ps (``-max_skew 30`` through ``CTS_ARGS``, a
+trial in a clone of commit 98d3f33, not committed). The builder reported a
+tree skew of 8.9 ps and kept 76 ps back for routing. Flat over both levels at
+SS end of life:
+
+====================================  ==================  ==================
+Figure                                T11                 T12
+====================================  ==================  ==================
+Setup, SS end of life / fresh         +6.3 / +74.3 ps     +6.3 / +74.3 ps
+Hold, FF end of life / fresh          +12.9 / +12.9 ps    +12.9 / +12.9 ps
+Top registers                         553.2 to 609.3 ps   596.3 to 641.4 ps
+Slice clock pins                      272.5 to 299.7 ps   315.8 to 323.3 ps
+Insertion, spread                     609.3, 64.5 ps      641.4, 52.9 ps
+Worst port register pair              48.7 ps             45.1 ps
+====================================  ==================  ==================
+
+The slice pins came within 7.5 ps of each other, but the whole tree moved
+later, the pins to about 276 ps nominal and the insertion to within 9 ps of
+the 650 ps limit, while the pairs gained only 3.6 ps. It was not kept.
+
+The copy and the bound were dropped, and the flow balances against the views
+as before.
 The plan's 30 ps and 250 ps stay open in ``signoff/pending`` with the figures
 of the layout that the closing sign-off ran on.
