@@ -3,15 +3,18 @@
 SHELL := /bin/bash
 
 include tools/flow.mk
+include tools/views.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tools/power.mk
 include tools/flat.mk
 include tools/routed.mk
 include tools/slice_monitor.mk
+include tools/reports.mk
 
-.PHONY: all model bench ci signoff clean mutant-proofs own-checks top-wells wells-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
-  slice-utilization slice-utilization-selftest cell-breakdown cell-breakdown-selftest
+.PHONY: all model bench ci signoff clean mutant-proofs own-checks views views-check views-check-selftest top-wells wells-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
+  slice-utilization slice-utilization-selftest cell-breakdown cell-breakdown-selftest \
+  clock-trunk-report timing-report
 
 all: slice-final slice-abstract top-final
 
@@ -121,6 +124,40 @@ cell-breakdown-selftest: $(BREAKDOWN_SLICE_DEF)
 	    || { echo "FAIL cell breakdown self-test: $${case%%:*} failed for another reason"; tail -3 $${file%.def}.log; exit 1; }; \
 	done
 	@echo "PASS cell breakdown self-test: an unknown master, an unknown name and a clock buffer named as a repeater fail"
+
+# Reports
+REPORT_DIR ?= build/reports
+
+# Clock trunks of both routed levels, one file a level, with the DEF's checksum
+clock-trunk-report: $(slice_WORK)/final.def $(top_WORK)/final.def
+	mkdir -p $(REPORT_DIR)
+	@status=0; \
+	$(foreach level,slice top,{ \
+	  echo "def $($(level)_WORK)/final.def sha256 $$(sha256sum < $($(level)_WORK)/final.def | cut -c1-16)"; \
+	  $(foreach clock,$($(level)_CLOCKS),$(PYTHON) scripts/check_clock_layers.py --def $($(level)_WORK)/final.def \
+	    --layers $($(level)_CLOCK_LAYERS) --clock $(clock) || status=1;) \
+	} > $(REPORT_DIR)/clock_trunks_$(level).txt;) \
+	grep -H -E "^(def|clock|PASS|FAIL)" $(REPORT_DIR)/clock_trunks_*.txt; \
+	exit $$status
+
+# Setup and hold from sign-off's slack check, for each level at end of life
+# and fresh, each run in its own folder
+define slack_run
+build/so_slack_$(1)_$(2)/report.json: signoff/$$($(1)_TOP).toml signoff/$$($(1)_TOP).limits.toml $$($(1)_SDC) \
+  constraints/grade.tcl $$($(1)_WORK)/final.def $$($(1)_WORK)/final.gds $$($(1)_LIBS)
+	$$(PIN_CPUS) signoff run signoff/$$($(1)_TOP).toml --only slack -D grade=$(2) -j $$(FLOW_THREADS) --out $$(@D)
+endef
+$(foreach level,slice top,$(foreach grade,eol fresh,$(eval $(call slack_run,$(level),$(grade)))))
+
+SLACK_REPORTS = $(foreach level,slice top,$(foreach grade,eol fresh,build/so_slack_$(level)_$(grade)/report.json))
+
+# One table of both levels and the flat run, whose logs flat.mk makes
+timing-report: $(SLACK_REPORTS) $(FLAT_LOGS) scripts/timing_table.py
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/timing_table.py $(foreach level,slice top,$(foreach grade,eol fresh, \
+	  --level $(level):$(grade):build/so_slack_$(level)_$(grade)/report.json)) \
+	  $(foreach run,$(FLAT_RUNS),--flat $(run):$(FLAT_DIR)/$(run).log) --out $(REPORT_DIR)/timing.txt
+	cat $(REPORT_DIR)/timing.txt
 
 # Every own check beside sign-off, the top's scan shift and the summed drop
 # included; ir-sum reads the reports that make signoff writes

@@ -6,6 +6,27 @@ that holds eight hardened slices. This page lists what the tile around it must
 provide and what it may assume. Port lists, formats and registers are in the
 interface document.
 
+Outline and pins
+----------------
+
+The block is 529.9 by 331.3 um (run C1), a 1.6:1 rectangle, wider than tall.
+Eight slices of 127.44 by 108.0 um sit in two rows of four with 4.05 um
+channels between them and at the die edge, and the crossbars fill the spine
+between the rows. Signals use M1 to M7, and M8 and M9 carry power only.
+
+=====================  =====  ============  ==================================
+Pins                   Edge   Layers        Notes
+=====================  =====  ============  ==================================
+``router_*`` (262)     west   M4, M6        within the spine's height
+``wgrad_*`` (291)      east   M4, M6        within the spine's height
+``clk``, ``rst_n``,    north  M7            at the edge's centre
+``scan_en``
+``ring_*`` (68)        north  M7            beside the clock
+``scan_*[64..67]``     north  M7            the top's own chains
+``scan_*[0..63]``      north, M5            beside each slice's far edge, the
+                       south                top row's on the north edge
+=====================  =====  ============  ==================================
+
 Clocks and resets
 -----------------
 
@@ -19,6 +40,18 @@ Memory contents are undefined after power-up and after a core reset. The
 host must load every index list, activation row and output-gradient row a
 layer reads, and zero (by load, or by a previous unload) every accumulator row
 it adds into, before writing ``START``.
+
+Clock arrival and insertion
+---------------------------
+
+The tile drives ``clk`` and ``ring_clk`` at the block's pins with no
+latency of its own assumed. Inside, at SS and end of life (``make
+flat-timing``, run C1), ``clk`` reaches the top's registers 553.2 to 609.3 ps
+after the pin and every register of both levels within 544.8 to 609.3 ps
+(insertion 609.3 ps, spread 64.5 ps, against 650 and 120 ps). ``ring_clk``
+reaches its 98 registers 125.3 to 130.2 ps after its pin. The port budgets in
+the link table count from the mean arrival at the block's port registers, so
+the tile's own paths to and from the links see the budget as it stands.
 
 Host sequence
 -------------
@@ -60,8 +93,125 @@ pitch, with the supply fed over the M9 straps under each pad. VDD pads are
 centred at 25 um plus multiples of 50 um in x and y from the block's lower
 left corner, and VSS pads 25 um further on in both, wherever a whole pad fits
 on the block (60 pads of each net). Four 1.8 um M9 straps run under each
-column of pads. M8 and M9 carry
-power only. The block's own static drop is within 1.8% at the top and 0.7% in
-each slice, 2.5% in all. While the engine idles every slice's clock tree is
-stopped at its root gate, and the idle standard-cell power is at most 15% of
-full load.
+column of pads. M8 and M9 carry power only. The block's own static drop is
+within 1.8% at the top and 0.7% in each slice, 2.5% in all. While the engine
+idles every slice's clock tree is stopped at its root gate, and the idle
+standard-cell power is at most 15% of full load.
+
+The sign-off drop analysis feeds each net at 720 points on the M9 straps
+under the pads, which ``make power-sources-check`` holds to the layout. On the
+testbench's workload the block draws 180.7 mW (run C1): 10.3 mW in the top's
+standard cells and 21.3 mW for each slice, which is its standard cells'
+6.9 mW plus the specification's 14.4 mW for its eight memories. The static
+drop is 0.88% on VDD and 0.75% on VSS at the top and 0.55% in a slice, 1.42%
+and 1.30% summed. The idle standard-cell power is 0.99% of full load on the
+workload (``make idle-power``).
+
+Scan
+----
+
+Scan is full, with 68 chains: eight in each slice (chains 0 to 63, 503 or
+504 flip-flops each) and four at the top (64 to 67). The top's chains are
+4,080, 4,080, 4,081 and 95 long, so they set the shift time: 4,081 cycles a
+load. ``scan_en`` high selects shift in every chain and holds every clock
+gate open. Chains 0 to 66 shift on ``clk`` and chain 67, which holds the
+register ring, on ``ring_clk``, both at 100 MHz in shift mode. The tester's
+budget is 40% of the shift period on each side of the scan pins.
+
+Register ring
+-------------
+
+The register ring enters and leaves on the north edge, on ``ring_clk``
+(100 MHz, asynchronous to ``clk``) with 5 ns budgets, and is reset by
+``ring_rst_n``. Its frames and registers are in the interface document.
+Writes and reads cross to the core through a handshake with two-flop
+synchronizers.
+
+Timing grade
+------------
+
+The block is signed off at end of life: cell delays 7% late at SS on top of
+the 5% OCV, and clock paths derated a further 3% apart. The constraints'
+grade script applies this from the kit at build time. The block's Liberty
+views are written without derates, so the tile applies its own grade once to
+them, as to its cells.
+
+Views
+-----
+
+Both levels are handed over as views written from their routed databases.
+``make views`` writes them into ``build/views/slice`` and ``build/views/top``,
+and ``make views-slice`` or ``make views-top`` writes one level. A level's
+layout is built first only where its routed database is missing, so after
+``make all`` the views take about a minute and a half on four cores (79 to
+89 s in two runs on the layouts of run T11).
+
+=====================  ==========================  ========================  ==============================================
+View                   ``make views-slice``        ``make views-top``        Corner or mode
+=====================  ==========================  ========================  ==============================================
+layout                 ``sge_slice.gds``           ``sge_top.gds``           all, with the eight slices in the top's GDS
+abstract               ``sge_slice.lef``           ``sge_top.lef``           all
+database               ``sge_slice.odb``           ``sge_top.odb``           all, in the router's own format
+DEF                    ``sge_slice.def``           ``sge_top.def``           all
+netlist                ``sge_slice.v``             ``sge_top.v``             all, without supply pins
+netlist with supplies  ``sge_slice_pg.v``          ``sge_top_pg.v``          all, with ``VDD`` and ``VSS`` on every cell
+Liberty, SS            ``sge_slice_slow.lib``      ``sge_top_slow.lib``      SS, 0.63 V, 100 C
+Liberty, TT            ``sge_slice_typical.lib``   ``sge_top_typical.lib``   TT, 0.70 V, 25 C
+Liberty, FF            ``sge_slice_fast.lib``      ``sge_top_fast.lib``      FF, 0.77 V, 0 C
+parasitics, slow       ``sge_slice_slow.spef``     ``sge_top_slow.spef``     extraction corner slow
+parasitics, typical    ``sge_slice_typical.spef``  ``sge_top_typical.spef``  extraction corner typical
+parasitics, fast       ``sge_slice_fast.spef``     ``sge_top_fast.spef``     extraction corner fast
+constraints, func      ``sge_slice_func.sdc``      ``sge_top_func.sdc``      func: ``clk`` at 952 ps, ``scan_en`` held at 0
+constraints, shift     ``sge_slice_shift.sdc``     ``sge_top_shift.sdc``     shift: every clock at 10 ns, ``scan_en`` at 1
+=====================  ==========================  ========================  ==============================================
+
+Each Liberty view is written in a session of its own, from the constraints
+without their driving cells, and the top's views read the slice's view of the
+same corner for each slice. The Liberty views carry no derates, so the
+integrator applies the grade once, to the block's arcs as to the tile's own
+cells, as the grade set-up script does (see the specification's Timing grade
+section). The mode constraints are read as the flow reads them once the
+clock tree is built: clocks are propagated, and each port budget names the
+register nearest the mean clock arrival as its reference pin. They leave out
+the derates for the same reason and keep everything else.
+
+The views leave out the 600 ps bounds from ``rst_n`` and ``ring_rst_n`` to
+their synchronizers, because a timing model keeps no path exception that ends
+inside the block. Both inputs appear with plain setup arcs, and the bounds
+stand in the mode constraints. The kit has one set of extraction rules, so a
+level's three parasitics files come from the same extraction. For the layouts
+of run T11 the top's three files are identical, and the slice's differ in
+five values of one net, by at most 0.5%.
+
+``make views-check`` reads the top's SS view back against the routed top,
+timed nominal on the view's own parasitics and constraints. It compares every
+input's setup and hold against its clock, every output's clock-to-output at
+the view's zero input slew and 4 fF load, and the clock latency, and each must
+match within 1% or 0.5 ps, whichever is larger. Minimum pulse width, minimum
+period and output transitions are not compared. ``make views-check-selftest``
+shows that a setup arc moved by 10 ps, a missing hold arc, an output without
+arcs and a line that is no Liberty each fail the check.
+
+On the layouts of run T11 the check fails on 9 of its 3,040 arcs, all of
+them hold. For ``router_rx_tdata[0]`` to ``[3]``, ``wgrad_tready``
+and ``router_tx_tready`` the view asks 3.3 to 6.5 ps more hold than the
+routed top needs (at most 2.24%), which errs on the safe side. The worst
+differences of the other arcs are 0.24 ps for setup, 0.99 ps for
+clock-to-output and 0.00 ps for clock latency. The cause of the hold
+difference is not yet known. For ``router_rx_tdata[0]`` it stays at 6.5 ps
+for input slews from 0 to 80 ps and clock slews from 0 to 99 ps, and it comes
+from one register: a view written with the checks of every other register
+that this input reaches disabled still gives 297.87 ps from
+``u_link.u_unload.rows_to_issue[0]`` alone, 7.4 ps above that register's
+routed margin.
+
+Open items
+----------
+
+The design is not signed off. The top's mutant draw catches 25 of 30 (26
+needed). The plan's clock budgets are missed: the crossbar stages and the
+slices' port registers are matched within 48.7 ps instead of 30 ps, and
+``clk`` reaches three slices' pins up to 259 ps after the pin without derate
+instead of 250 ps. Insertion and spread over both levels meet their limits.
+The top's SS Liberty view asks up to 6.5 ps more hold than the routed top on
+six inputs (see Views). The README lists every item with its run.

@@ -434,14 +434,89 @@ M9     four of 1.8 um under each bump column         vertical
 Timing grade
 ------------
 
-The grade set-up script reads the installed kit at build time and only
-tightens what it finds. At end of life, cell delays are 7% late at SS on top
-of the 5% OCV, so the late data derate is 1.05 x 1.07 = 1.1235 and the early
-one 0.95. Launch and capture clock paths are pulled a further 3% apart, so
-the late clock derate is 1.157 at SS and 1.0815 at FF. The SRAM macros have
-only a typical timing view and take a 10% derate. Maximum transition is
-100 ps on data nets and 60 ps on clock nets at every corner. The fresh grade
-keeps the 5% OCV alone, and setup and hold are reported in both grades.
+The engine is qualified to end-of-life timing, and the statement of work's
+grade change asks for a grade that is derived from the installed kit at build
+time and only tightens it. The grade set-up script (``constraints/grade.tcl``)
+does that for synthesis, layout, flat timing and sign-off alike. Both
+constraint files source it right after their clocks, and it reads the grade
+(``eol`` or ``fresh``) from ``SGE_GRADE``, with end of life as the default.
+
+Every factor starts from the 5% OCV that sign-off requires, 1.05 late and
+0.95 early on cells and nets:
+
+=====================  ==================================================
+Factor                 Derivation
+=====================  ==================================================
+Data, late             1.05, times the aging of 1.07 at SS end of life
+Clock, late            late data, times 1.03 at end of life at every
+                       corner
+Early, cells and nets  0.95 in both grades
+Nets, late             1.05, without aging
+SRAM views             1.10 late, times the aging, and 0.90 early
+Transition             100 ps on every net, 60 ps on clock paths
+=====================  ==================================================
+
+Aging is applied at SS only, where the statement of work gives it. The
+further 3% on late clock paths pulls launch and capture apart, for setup and
+for hold, because branches that stay gated through long idle periods age
+differently from those that run. The SRAMs have a typical view only, so they
+take 10% in place of the OCV, on top of the aging. The kit allows 320 ps of
+transition on cells and 227 ps on the SRAM pins, so both limits only tighten.
+The fresh grade keeps the 5% OCV alone, and setup and hold are reported in
+both grades.
+
+The corner comes from the names of the loaded libraries. A kit cell library
+carries its corner in its name (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123``), a
+view of one of our hardened blocks ends in ``_slow``, ``_typical`` or
+``_fast`` and takes the same factors as cells, and a ``fakeram`` or
+``fakeregfile`` library is a typical-only SRAM view. When a session loads
+several corners, the slowest one sets the factors for all of them, because
+derates cannot differ by corner within one session. Each session prints its
+factors on one line. ``make grade-report`` loads each corner's cell
+libraries with the SRAM views in a short session of its own, on a netlist
+without cells, and collects these lines (commit 2af2162):
+
+======  =====  =========  ==========  =====  ============
+Corner  Grade  Data late  Clock late  Early  SRAM late
+                                             and early
+======  =====  =========  ==========  =====  ============
+SS      eol    1.1235     1.1572      0.95   1.1770, 0.90
+SS      fresh  1.0500     1.0500      0.95   1.1000, 0.90
+TT      eol    1.0500     1.0815      0.95   1.1000, 0.90
+TT      fresh  1.0500     1.0500      0.95   1.1000, 0.90
+FF      eol    1.0500     1.0815      0.95   1.1000, 0.90
+FF      fresh  1.0500     1.0500      0.95   1.1000, 0.90
+======  =====  =========  ==========  =====  ============
+
+The script stops with an error, and so stops the session that sourced it, in
+three cases: a loaded library that is neither a kit corner, a block view nor
+an SRAM view, a session without any kit cell library, and factors that would
+loosen the plain 5% OCV (late data under 1.05, late clock under late data, or
+early over 0.95). ``make grade-selftest`` runs five bad inputs, each of which
+must end with its own error message:
+
+=================  ==================================  ==========================
+Case               Input                               Stop
+=================  ==================================  ==========================
+Aging 0.98         copy of the script, SS, end of      factors would loosen the
+                   life                                5% OCV
+Clock spread 0.97  copy of the script, SS, end of      factors would loosen the
+                   life                                5% OCV
+OCV 4%             copy of the script, FF, fresh       factors would loosen the
+                                                       5% OCV
+Foreign library    SS cells and a Liberty library of   neither an ASAP7 cell
+                   another name                        corner, a block view nor
+                                                       a fakeram view
+SRAM views only    no cell library                     no ASAP7 standard-cell
+                                                       library is loaded
+=================  ==================================  ==========================
+
+Note that the guard covers only the factors built on the OCV. A copy of the
+script with the SRAM derate at 1.05 instead of 1.10, or with the data
+transition limit at 320 ps, runs through without a stop, as does aging of
+0.98 in an FF session, where aging is not applied. Sign-off asks for the 10%
+on typical-only views and for the 100 ps limit on its own, but no sign-off
+run has been tried with such a loosened copy.
 
 Test
 ----

@@ -38,6 +38,7 @@ function_lane() {
   step top_function signoff run signoff/sge_top.toml --only "$checks" --out build/ci/top_function
   step slice_function signoff run signoff/sge_slice.toml --only "$checks" --out build/ci/slice_function
   step reset_xcheck make xcheck
+  step grade_selftest make grade-selftest
   step slice_monitor make slice-monitor-bench slice-monitor-selftest
   step mutant_proofs make mutant-proofs
 }

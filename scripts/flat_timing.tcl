@@ -147,6 +147,7 @@ foreach {side item limit} [list max setup $setup_limit min hold $hold_limit] {
   }
   set worst [get_property [lindex $paths 0] slack]
   puts [format "%s_wns %.1f" $item $worst]
+  puts [format "%s_tns %.1f" $item [total_negative_slack -$side]]
   set shown {}
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
