@@ -231,6 +231,9 @@ Records
   mutant draw run again.
 - ``cell_breakdown.rst``: placed cells of both levels by kind, and slice
   utilization.
+- ``deliverable_reports.rst``: the clock trunk, timing, grade and idle power
+  reports of the statement of work, on run C1's layouts.
+- ``release.rst``: the release runs of the sign-off command at both levels.
 - ``closing_signoff.rst``: the closing ``make signoff`` on a clean clone,
   with its own checks (run C1).
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
