@@ -107,6 +107,53 @@ The slice pins came within 7.5 ps of each other, but the whole tree moved
 later, the pins to about 276 ps nominal and the insertion to within 9 ps of
 the 650 ps limit, while the pairs gained only 3.6 ps. It was not kept.
 
+Where the tree spends its latency
+---------------------------------
+
+The clock paths of T11's routed top, walked back from their sinks at SS end
+of life (flat timing), show where the 519 ps nominal go. The crossbar stage
+gate (``u_clock.u_xbar_gate``) sits at the spine centre with the other two
+stage gates and is reached at 228.7 ps, after five levels that it shares with
+the slice pins. Its 1,654 registers and the eight group-queue gates below it
+span the whole spine (x from 89 to 475 um), so the gated tree takes six more
+buffer levels to reach ``u_req_xbar.req_in_data[416]`` at 599.3 ps. The
+latest register of the top, ``u_req_xbar.u_queue.g_entry[7].value[517]`` at
+609.3 ps, sits behind a second gate: two levels below the stage gate, the
+group-queue gate of entry 7 (reached at 363.6 ps) drives 768 registers
+spread over 165 um through four more levels. The tree builder reported 13
+levels and 621 buffers for ``clk``, and it balances every other register and
+slice pin against that branch.
+
+The pairs also tie the slices to each other. A slice's ``gather_out_data``
+bit reaches the gather crossbar's input register of every destination and the
+unload register, nine registers in all, so the gather crossbar registers must
+sit within 30 ps of the port registers of every slice. With the slice pins at
+272.5 to 299.7 ps (T11), that leaves them a window of 551.7 to 578.5 ps, where
+they clock at 580 to 599 ps.
+
+We rebuilt the tree on T11's placed top with other settings of the tree
+builder alone (no repair, estimated wires, the builder's own latency report):
+
+======================================  ==========================  ======
+Setting                                 Latency (builder)           Levels
+======================================  ==========================  ======
+As built (T11)                          255.1 to 536.7 ps           13
+Clock gate copies allowed               255.1 to 536.7 ps           13
+Sink clusters of 64                     271.7 to 542.3 ps           13
+200 um between tree cells               255.1 to 536.7 ps           13
+Sink insertion delays ignored           260.1 to 883.2 ps           23
+Four copies of each stage gate          268.5 to 543.9 ps           13
+Eight copies of each stage gate         264.4 to 534.3 ps           13
+======================================  ==========================  ======
+
+The gate copies were made on the placed top before the tree, each stage
+gate's loads split by x into equal groups with one copy at each group's
+centre. With eight copies the top's registers still reached 562 to 610 ps at
+SS end of life and the slice pins 301 to 316 ps, against 584 to 614 ps and
+290 to 320 ps for the tree as built. Without the slices' insertion delays the
+crossbar's gated tree alone reached 739 to 1,012 ps. None of these settings
+shortens the branches behind the group-queue gates. No layout was made from these probes.
+
 The copy and the bound were dropped, and the flow balances against the views
 as before.
 The plan's 30 ps and 250 ps stay open in ``signoff/pending`` with the figures
