@@ -144,6 +144,8 @@ Sink clusters of 64                     271.7 to 542.3 ps           13
 Sink insertion delays ignored           260.1 to 883.2 ps           23
 Four copies of each stage gate          268.5 to 543.9 ps           13
 Eight copies of each stage gate         264.4 to 534.3 ps           13
+Eight of each stage gate, four of each  270.1 to 526.8 ps           13
+group-queue gate
 ======================================  ==========================  ======
 
 The gate copies were made on the placed top before the tree, each stage
@@ -151,8 +153,19 @@ gate's loads split by x into equal groups with one copy at each group's
 centre. With eight copies the top's registers still reached 562 to 610 ps at
 SS end of life and the slice pins 301 to 316 ps, against 584 to 614 ps and
 290 to 320 ps for the tree as built. Without the slices' insertion delays the
-crossbar's gated tree alone reached 739 to 1,012 ps. None of these settings
-shortens the branches behind the group-queue gates. No layout was made from these probes.
+crossbar's gated tree alone reached 739 to 1,012 ps.
+
+Copying the group-queue gates as well (four copies of each of the eight)
+changed more. The slice pins came within 1.8 ps of each other (307.4 to
+309.2 ps, about 266 ps nominal) and the top's registers reached 563 to
+602 ps. An estimate of the pairs at this stage, each facing top register
+against its slice pin plus the 276 to 282 ps of the slice's port registers on
+T11, gave 27.1 ps at worst, against 39.1 ps for the tree as built by the same
+estimate (48.7 ps once routed). Routing added 9.6 ps to the estimate on the
+tree as built, the pins stay above the 250 ps budget, and the setup paths
+before repair were worse than with the tree as built (-355.9 ps against
+-55.9 ps), so no layout was made from these probes. A layout with the gate copies made in the
+flow is the next step for these two budgets.
 
 The copy and the bound were dropped, and the flow balances against the views
 as before.
