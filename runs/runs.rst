@@ -207,6 +207,16 @@ that decided something follow the table.
      - 0
      - 0
      - 9,344 (59,728 cells)
+   * - T13
+     - (trial after 1a7fe81, not committed)
+     - top
+     - GDS, clock gate copies and port register delay buffers
+     - +27.7 (sign-off slack only)
+     - 
+     - +13.0
+     - 0
+     - 0
+     - 
 
 Records
 -------

@@ -164,8 +164,50 @@ T11, gave 27.1 ps at worst, against 39.1 ps for the tree as built by the same
 estimate (48.7 ps once routed). Routing added 9.6 ps to the estimate on the
 tree as built, the pins stay above the 250 ps budget, and the setup paths
 before repair were worse than with the tree as built (-355.9 ps against
--55.9 ps), so no layout was made from these probes. A layout with the gate copies made in the
-flow is the next step for these two budgets.
+-55.9 ps), so no layout was made from these probes.
+
+Gate copies and delayed port registers (run T13)
+------------------------------------------------
+
+Run T13 made that layout, in a clone of commit 1a7fe81 with its own build
+folder (not committed). A step ahead of the tree copied each stage gate eight
+times and each group-queue gate four times, as in the probe. A step on the
+routed database, ahead of the routed hold repair, then took every top register
+that faces a slice, gave it the window in which it pairs within 30 ps (less a
+6 ps margin) with port registers 276 to 282 ps behind each slice pin it meets,
+and put one ``BUFx6f`` ahead of the clock pins of the early registers on each
+leaf net (373 registers on 42 leaf nets), routed incrementally. The whole top
+took 3 minutes. Flat timing over both levels at SS end of life:
+
+====================================  ============  ============  ============
+Figure                                T11           Copies only   T13
+====================================  ============  ============  ============
+Setup, SS end of life / fresh         +6.3 / +74.3  +6.3 / +74.3  +6.3 / +74.3
+Hold, FF end of life                  +12.9         +12.9         +12.9
+Top registers                         553.2-609.3   536.1-593.9   536.3-599.8
+Slice clock pins                      272.5-299.7   289.2-299.7   289.2-299.7
+Insertion, spread                     609.3, 64.5   593.9, 57.8   599.8, 63.5
+Worst port register pair              48.7          42.4          33.6
+====================================  ============  ============  ============
+
+With the copies alone the pairs turned round: the crossbar registers clocked
+up to 42 ps ahead of the slices. The delay buffers brought six slices within
+30 ps, and four missed by 0.5 to 3.6 ps, two of them with a top register late
+(``u_wgrad.g_queue[2].u_queue.landing_data[6]`` at 598.3 ps against the
+slice's ``grad_data`` register at 564.7 ps) and two with one early. The
+slice's port registers do not sit in one 276 to 282 ps band but between 260
+and 293 ps behind the pin, depending on the port and on the pin's slew. A
+table of the routed slice at two clock slews, read at each pin's slew, gave
+every port register's latency within 1 ps of flat timing, but one buffer for
+each leaf net then left registers up to 18 ps outside their windows (tried
+on T13's routed database only), because registers on one leaf net need
+different delays. The slice pins did not move, so the 250 ps budget stays
+missed by the same 9 ps. The sign-off checks structure, equiv, rtl,
+electrical, slack and clocks passed on T13 (``signoff run ... --only``, 40
+minutes, setup +27.7 ps and hold +13.0 ps at the top), but T13 was not taken
+into the design: both budgets stay open, and a new closing run
+would change every figure of the top's views and reports for a miss of
+3.6 ps.
 
 The copy and the bound were dropped, and the flow balances against the views
 as before.
