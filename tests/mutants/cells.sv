@@ -1,0 +1,51 @@
+// Library cell and macro views for the formal harnesses
+
+// The harnesses run on one clock with every gate open. The record lists this
+// as an assumption for each proof that passes through a gate.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic ENA,
+  input  logic SE,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic GCLK
+);
+
+  assign GCLK = CLK;
+
+endmodule
+
+// Macro read data is left undriven and made free in every cycle by the
+// scripts, so that no proof depends on memory contents.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+endmodule
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+endmodule
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+endmodule
