@@ -3,8 +3,9 @@
 # miter_m0 and miter_m1 must prove; miter_m1_free (the same change with free
 # operands) and miter_ctl (a different change to the same line) must fail, so
 # that each miter is seen to find a difference where one exists. The same
-# holds for the property harnesses: m11_gather must prove, and its control,
-# which checks the gather select one edge early, must fail.
+# holds for the property harnesses: m11_gather and m4_lockstep must prove, and
+# their controls (the gather select one edge early, and row queues compared
+# after the first issue) must fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-build/mutant_proofs}
@@ -53,4 +54,6 @@ prove miter_m1_free failed
 prove miter_ctl failed
 prove_harness m11_gather prove proved
 prove_harness m11_gather control failed
+prove_harness m4_lockstep prove proved
+prove_harness m4_lockstep control failed
 exit $status
