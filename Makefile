@@ -12,7 +12,7 @@ include tools/routed.mk
 include tools/slice_monitor.mk
 include tools/reports.mk
 
-.PHONY: all model bench ci signoff clean mutant-proofs own-checks views views-check views-check-selftest top-wells wells-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
+.PHONY: all model bench ci signoff clean mutant-proofs own-checks views views-check views-check-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
   slice-utilization slice-utilization-selftest cell-breakdown cell-breakdown-selftest \
   clock-trunk-report timing-report
 
@@ -30,17 +30,6 @@ bench:
 # Proofs that two surviving mutants of the top's draw change no result
 mutant-proofs:
 	bash tests/mutants/run.sh
-
-# Every n-well of the merged top GDS, slices included, reaches a tap; the
-# bad input drops slice 7's taps
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
-top-wells: build/topflow/final.gds
-	$(KLAYOUT_PYTHON) scripts/check_wells.py --gds $<
-
-wells-selftest: build/topflow/final.gds
-	@if $(KLAYOUT_PYTHON) scripts/check_wells.py --gds $< --drop-taps 398.4 219.24 525.84 327.24; then \
-	  echo "FAIL wells self-test: a slice without taps passed"; exit 1; fi
-	@echo "PASS wells self-test: a slice without taps fails"
 
 # Top registers facing a slice against that slice's port registers, pair by
 # pair at SS end of life, from the flat timing run; the bad input is the same
@@ -161,7 +150,7 @@ timing-report: $(SLACK_REPORTS) $(FLAT_LOGS) scripts/timing_table.py
 
 # Every own check beside sign-off, the top's scan shift and the summed drop
 # included; ir-sum reads the reports that make signoff writes
-own-checks: checks flat-timing port-match idle-power ir-sum top-wells slice-utilization cell-breakdown \
+own-checks: checks flat-timing port-match idle-power ir-sum slice-utilization cell-breakdown \
   slice-clock-layers top-clock-layers power-sources-check
 
 # Everything that CI runs on a landing

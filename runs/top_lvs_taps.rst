@@ -24,3 +24,9 @@ build/so_lvs_t10``, 668 s):
 
 ``wells`` now reads ``0 n-wells reach no tap (fill every row)``. The row goes
 from ``signoff/pending``. ``make top-wells`` stays as an own check.
+
+The sign-off's LVS ``wells`` item has passed on the top's GDS in run C1 and
+every run since, so the own check that stood in for it (``make top-wells``,
+which merged the well layer of the whole GDS and looked for a tap on each
+n-well) is removed with its bad-input test, and CI and ``make own-checks`` no
+longer run it.

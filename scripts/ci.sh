@@ -60,7 +60,6 @@ layout_lane() {
   step top_floorplan make top-check
   step top_power_sources make power-sources-check power-sources-selftest
   step top_clock_layers make top-clock-layers
-  step top_wells make top-wells wells-selftest
   step top_early make top-early > build/ci/top_early.out 2>&1 &
   local top_early_pid=$!
   step top_equivalence make top-equiv
