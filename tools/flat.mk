@@ -12,15 +12,20 @@ FLAT_SLICES  = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_
 FLAT_SLICE_RESULTS = build/slice/results/asap7/sge_slice/base
 FLAT_TOP_RESULTS   = build/topflow/results/asap7/sge_top/base
 
-# The routed top is extracted. Until it exists the top after its clock tree
-# is read with estimated wires, and every run says so.
-ifneq ($(wildcard $(FLAT_TOP_RESULTS)/6_final.odb),)
-FLAT_TOP_DB         ?= $(FLAT_TOP_RESULTS)/6_final.odb
-FLAT_TOP_PARASITICS ?= extract
-else
-FLAT_TOP_DB         ?= $(FLAT_TOP_RESULTS)/4_1_cts.odb
-FLAT_TOP_PARASITICS ?= estimate
-endif
+# The flat runs read the routed layouts of both levels, with the parasitics
+# that the sign-off extracts from them (its parasitics check alone, into a
+# folder of its own), so that a slice's inner paths read here as they do in
+# the slice's own sign-off
+FLAT_TOP_DB = $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_SIGNOFF = $(FLAT_DIR)/signoff
+FLAT_SLICE_SPEF_slow = $(FLAT_SIGNOFF)/sge_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_fast = $(FLAT_SIGNOFF)/sge_slice/parasitics/FF.spef
+FLAT_TOP_SPEF_slow   = $(FLAT_SIGNOFF)/sge_top/parasitics/SS.spef
+FLAT_TOP_SPEF_fast   = $(FLAT_SIGNOFF)/sge_top/parasitics/FF.spef
+
+# The timer takes inputs of a gate that carry one signal as switching
+# together, which the sign-off's timer does not; the flat runs turn that off
+FLAT_TIMER = tools/flat_timer.tcl
 
 # Liberty of one corner, from the flow's own lists (expanded only in recipes)
 FLAT_LIB_LIST = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
@@ -32,31 +37,35 @@ FLAT_LIBS_fast  = $(call FLAT_LIB_LIST,BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)
 FLAT_RUNS = slow_eol slow_fresh fast_eol fast_fresh
 FLAT_LOGS = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 
-.PHONY: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest flat-parasitics-slice flat-parasitics-top
+
+flat-parasitics-slice: $(FLAT_SLICE_SPEF_slow) $(FLAT_SLICE_SPEF_fast)
+flat-parasitics-top: $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast)
 
 flat-timing: $(FLAT_LOGS)
-	@echo "top: $(FLAT_TOP_DB), parasitics by $(FLAT_TOP_PARASITICS)"
 	$(PYTHON) scripts/flat_judge.py --clock $(FLAT_DIR)/slow_eol.log $(FLAT_LOGS)
-	@test "$(FLAT_TOP_PARASITICS)" = extract || { \
-	  echo "FAIL flat timing: the top is not routed, its wires are only estimated"; exit 1; }
 
-# The source of the top's views is kept in a file, so that the views are made
-# again when the routed top replaces the estimated one.
-.PHONY: flat-top-source
-$(FLAT_DIR)/top.source: flat-top-source
-	@mkdir -p $(@D)
-	@echo "$(FLAT_TOP_DB) $(FLAT_TOP_PARASITICS)" | cmp -s - $@ || echo "$(FLAT_TOP_DB) $(FLAT_TOP_PARASITICS)" > $@
+# Sign-off parasitics of each level
+$(FLAT_SLICE_SPEF_slow) $(FLAT_SLICE_SPEF_fast) &: build/slice/final.def signoff/sge_slice.toml signoff/sge_slice.limits.toml
+	mkdir -p $(FLAT_SIGNOFF)
+	$(FLAT_PIN) signoff run signoff/sge_slice.toml --only parasitics --out $(FLAT_SIGNOFF)/sge_slice -j $(FLAT_THREADS) \
+	  > $(FLAT_SIGNOFF)/sge_slice.log 2>&1 || { tail -20 $(FLAT_SIGNOFF)/sge_slice.log; exit 1; }
+	test -s $(FLAT_SLICE_SPEF_slow) && test -s $(FLAT_SLICE_SPEF_fast)
 
-# Top netlist and parasitics, timed against the slice's slow view
-$(FLAT_DIR)/top.v $(FLAT_DIR)/top.spef &: $(FLAT_DIR)/top.source $(FLAT_TOP_DB) build/slice/abstract/sge_slice_slow.lib \
-  scripts/flat_views.tcl constraints/sge_top.sdc constraints/grade.tcl
+$(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) &: build/topflow/final.def build/slice/abstract/sge_slice.lef \
+  signoff/sge_top.toml signoff/sge_top.limits.toml
+	mkdir -p $(FLAT_SIGNOFF)
+	$(FLAT_PIN) signoff run signoff/sge_top.toml --only parasitics --out $(FLAT_SIGNOFF)/sge_top -j $(FLAT_THREADS) \
+	  > $(FLAT_SIGNOFF)/sge_top.log 2>&1 || { tail -20 $(FLAT_SIGNOFF)/sge_top.log; exit 1; }
+	test -s $(FLAT_TOP_SPEF_slow) && test -s $(FLAT_TOP_SPEF_fast)
+
+# Top netlist
+$(FLAT_DIR)/top.v: $(FLAT_TOP_DB) build/slice/abstract/sge_slice_slow.lib scripts/flat_views.tcl
 	mkdir -p $(FLAT_DIR)
 	LIB_FILES="$(call FLAT_LIB_LIST,WC_NLDM_LIB_FILES) build/slice/abstract/sge_slice_slow.lib" \
-	  DESIGN_DB=$(FLAT_TOP_DB) NETLIST_OUT=$(FLAT_DIR)/top.v SPEF_OUT=$(FLAT_DIR)/top.spef \
-	  PARASITICS=$(FLAT_TOP_PARASITICS) SDC_IN=constraints/sge_top.sdc LAYER_RC=flow/sge_top/layer_rc.tcl \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  DESIGN_DB=$(FLAT_TOP_DB) NETLIST_OUT=$@ \
 	  $(FLAT_PIN) $(LAYOUT_TOOL) -exit -threads $(FLAT_THREADS) scripts/flat_views.tcl \
-	  > $(FLAT_DIR)/top_views.log 2>&1 || { tail -20 $(FLAT_DIR)/top_views.log; rm -f $(FLAT_DIR)/top.v $(FLAT_DIR)/top.spef; exit 1; }
+	  > $(FLAT_DIR)/top_views.log 2>&1 || { tail -20 $(FLAT_DIR)/top_views.log; rm -f $@; exit 1; }
 
 # Slice netlist, written from the routed database that its parasitics come from
 $(FLAT_DIR)/slice.v: $(FLAT_SLICE_RESULTS)/6_final.odb scripts/flat_views.tcl
@@ -70,22 +79,23 @@ $(FLAT_DIR)/slice.v: $(FLAT_SLICE_RESULTS)/6_final.odb scripts/flat_views.tcl
 define flat_run
 	@echo "flat timing: $(1) $(2), slice parasitics $(3) -> $(4)"
 	@LIB_FILES="$(FLAT_LIBS_$(1))" NETLISTS="$(FLAT_DIR)/top.v $(FLAT_DIR)/slice.v" TOP=sge_top \
-	  TOP_SPEF=$(FLAT_DIR)/top.spef SLICE_SPEF=$(3) SLICE_INSTANCES="$(if $(6),$(6),$(FLAT_SLICES))" \
+	  TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) SLICE_SPEF=$(3) SLICE_INSTANCES="$(if $(6),$(6),$(FLAT_SLICES))" \
 	  SDC_IN=constraints/sge_top.sdc VIEW_CORNER=$(1) SGE_GRADE=$(2) SIGNOFF_MODE=func CLOCK_CHECK=$(5) \
+	  TIMER_SETTINGS=$(FLAT_TIMER) \
 	  $(FLAT_PIN) $(LAYOUT_TOOL) -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(4).part 2>&1; \
 	  echo "exit_code $$?" >> $(4).part
 	@mv $(4).part $(4)
 endef
 
-FLAT_INPUTS = $(FLAT_DIR)/top.v $(FLAT_DIR)/top.spef $(FLAT_DIR)/slice.v scripts/flat_timing.tcl \
+FLAT_INPUTS = $(FLAT_DIR)/top.v $(FLAT_DIR)/slice.v scripts/flat_timing.tcl $(FLAT_TIMER) \
   constraints/sge_top.sdc constraints/grade.tcl
 
-$(FLAT_DIR)/slow_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_RESULTS)/6_final_slow.spef
-	$(call flat_run,slow,$*,$(FLAT_SLICE_RESULTS)/6_final_slow.spef,$@,$(if $(filter eol,$*),1,0))
+$(FLAT_DIR)/slow_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_SPEF_slow) $(FLAT_TOP_SPEF_slow)
+	$(call flat_run,slow,$*,$(FLAT_SLICE_SPEF_slow),$@,$(if $(filter eol,$*),1,0))
 	@grep -E "^(PASS|FAIL) " $@ || true
 
-$(FLAT_DIR)/fast_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_RESULTS)/6_final_fast.spef
-	$(call flat_run,fast,$*,$(FLAT_SLICE_RESULTS)/6_final_fast.spef,$@,0)
+$(FLAT_DIR)/fast_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_SPEF_fast) $(FLAT_TOP_SPEF_fast)
+	$(call flat_run,fast,$*,$(FLAT_SLICE_SPEF_fast),$@,0)
 	@grep -E "^(PASS|FAIL) " $@ || true
 
 # Bad inputs
@@ -104,11 +114,11 @@ flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
 	  inside && $$1 == "*CAP" { caps = 1 } \
 	  inside && ($$1 == "*RES" || $$1 == "*END") { caps = 0 } \
 	  caps && NF == 3 { $$3 = $$3 * scale } \
-	  { print }' $(FLAT_SLICE_RESULTS)/6_final_slow.spef > $(FLAT_BAD_DIR)/slice_slow.spef
-	@if cmp -s $(FLAT_SLICE_RESULTS)/6_final_slow.spef $(FLAT_BAD_DIR)/slice_slow.spef; then \
+	  { print }' $(FLAT_SLICE_SPEF_slow) > $(FLAT_BAD_DIR)/slice_slow.spef
+	@if cmp -s $(FLAT_SLICE_SPEF_slow) $(FLAT_BAD_DIR)/slice_slow.spef; then \
 	  echo "FAIL flat timing self-test: $(FLAT_BAD_NET) was not found in the slice parasitics"; exit 1; fi
 	$(call flat_run,slow,eol,$(FLAT_BAD_DIR)/slice_slow.spef,$(FLAT_BAD_DIR)/slow_eol.log,1)
-	$(call flat_run,fast,fresh,$(FLAT_SLICE_RESULTS)/6_final_fast.spef,$(FLAT_BAD_DIR)/no_parasitics.log,0,$(filter-out u_slice7,$(FLAT_SLICES)))
+	$(call flat_run,fast,fresh,$(FLAT_SLICE_SPEF_fast),$(FLAT_BAD_DIR)/no_parasitics.log,0,$(filter-out u_slice7,$(FLAT_SLICES)))
 	head -n 40 $(FLAT_DIR)/slow_eol.log > $(FLAT_BAD_DIR)/cut_short.log
 	@grep -q "^PASS skew clk " $(FLAT_DIR)/slow_eol.log || { \
 	  echo "FAIL flat timing self-test: skew over clk already fails on the real layout"; exit 1; }

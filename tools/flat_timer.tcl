@@ -1,0 +1,4 @@
+# Timer settings of the flat timing runs
+# The layout tool's timer adds a delay where inputs of one gate carry the same
+# signal and switch together; the sign-off's timer takes them one at a time.
+set_joint_inputs 0
