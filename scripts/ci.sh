@@ -52,6 +52,8 @@ layout_lane() {
   step slice_utilization make slice-utilization slice-utilization-selftest
   step slice_early make slice-early > build/ci/slice_early.out 2>&1 &
   local slice_early_pid=$!
+  step slice_parasitics make flat-parasitics-slice > build/ci/slice_parasitics.out 2>&1 &
+  local slice_parasitics_pid=$!
   step slice_equivalence make slice-equiv
 
   # Top through routing, fill and GDS, against the slice's views
@@ -62,9 +64,14 @@ layout_lane() {
   step top_clock_layers make top-clock-layers
   step top_early make top-early > build/ci/top_early.out 2>&1 &
   local top_early_pid=$!
+  step top_parasitics make flat-parasitics-top > build/ci/top_parasitics.out 2>&1 &
+  local top_parasitics_pid=$!
   step top_equivalence make top-equiv
 
-  # Both levels together, and the project's own checks
+  # Both levels together, and the project's own checks, with the sign-off's
+  # parasitics of each level
+  wait "$slice_parasitics_pid" "$top_parasitics_pid"
+  cat build/ci/slice_parasitics.out build/ci/top_parasitics.out
   step flat_timing make flat-timing FLAT_CPUS=0-3
   step dr4_port_register_match make port-match
   step port_match_selftest make port-match-selftest

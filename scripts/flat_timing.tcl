@@ -2,7 +2,8 @@
 #
 # Inputs come from the environment: LIB_FILES (one corner, SRAM views too),
 # NETLISTS, TOP, TOP_SPEF, SLICE_SPEF (the slice at this corner), read for
-# each of SLICE_INSTANCES, SDC_IN, VIEW_CORNER, SGE_GRADE and SIGNOFF_MODE.
+# each of SLICE_INSTANCES, SDC_IN, VIEW_CORNER, SGE_GRADE, SIGNOFF_MODE and
+# TIMER_SETTINGS (optional).
 # CLOCK_CHECK=1 adds insertion and skew. The limits in ps default to the
 # specification's and can be set by SETUP_LIMIT, HOLD_LIMIT, INSERTION_LIMIT
 # and SKEW_LIMIT.
@@ -66,6 +67,11 @@ foreach instance $::slices {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 set_propagated_clock [all_clocks]
+
+# Timer settings that make this run read delays as the sign-off does
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  source $::env(TIMER_SETTINGS)
+}
 
 # A load set after the parasitics is timed wrongly until they are read again,
 # so the top's file is read once more for the output ports.
@@ -174,6 +180,25 @@ foreach {side item limit} [list max setup $setup_limit min hold $hold_limit] {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   puts [format "%s_crossing %.1f %s -> %s" $item [get_property $path slack] $start $end]
+
+  # Worst path with both ends inside one slice, which the slice's own
+  # sign-off must bound
+  set inside_worst {}
+  foreach instance $::slices {
+    set cells [get_cells $instance/*]
+    set paths [find_timing_paths -path_delay $side -from $cells -to $cells -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "flat_timing: no $item path inside $instance"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    if {![llength $inside_worst] || $slack < [lindex $inside_worst 0]} {
+      set inside_worst [list $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  lassign $inside_worst slack start end
+  puts [format "%s_inside %.1f %s -> %s" $item $slack $start $end]
 
   judge ${item}_wns $worst $limit min
 }
