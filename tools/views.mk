@@ -6,6 +6,10 @@ VIEWS_MODES    = func shift
 LAYOUT_TOOL   ?= /usr/local/bin/laypnr
 PYTHON        ?= python3
 
+# Timer settings of the views and their read-back, which take the inputs of a
+# gate one at a time as the sign-off's timer does
+VIEWS_TIMER = tools/flat_timer.tcl
+
 # Libraries of one kit corner (WC, TC or BC) as the level's flow lists them
 views_cells = $(subst $(PIN_CPUS) ,,$($(1)_ORFS)) print-$(2)_NLDM_LIB_FILES | sed -n 's/^[A-Z_]*: //p'
 
@@ -64,7 +68,7 @@ $$($(1)_VIEWS_BASE).def: $$($(1)_RESULTS)/6_final.def
 # The abstract script extracts beside the database it reads, so it reads the
 # copy here and its SPEF lands among the views.
 $$($(1)_VIEWS_ABSTRACT) &: $$($(1)_VIEWS_BASE).odb $$($(1)_VIEWS_SDC) constraints/grade.tcl \
-  $(LAYOUT_SCRIPTS)/abstract.tcl $$(dir $$($(1)_CONFIG))layer_rc.tcl $$($(1)_VIEWS_MACRO_FILES)
+  $(LAYOUT_SCRIPTS)/abstract.tcl $(VIEWS_TIMER) $$(dir $$($(1)_CONFIG))layer_rc.tcl $$($(1)_VIEWS_MACRO_FILES)
 	mkdir -p $$($(1)_VIEWS_LOGS)
 	for pair in $(VIEWS_CORNERS); do \
 	  corner=$$$${pair%%:*}; \
@@ -72,7 +76,7 @@ $$($(1)_VIEWS_ABSTRACT) &: $$($(1)_VIEWS_BASE).odb $$($(1)_VIEWS_SDC) constraint
 	  LIB_FILES="$$$$libs" DESIGN_DB=$$($(1)_VIEWS_BASE).odb SDC_IN=$$($(1)_VIEWS_SDC) VIEW_CORNER=$$$$corner \
 	  ABSTRACT_DIR=$$($(1)_VIEWS) LAYER_RC=$$(dir $$($(1)_CONFIG))layer_rc.tcl \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=1 LEVEL_TOP=$$($(1)_TOP) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=1 LEVEL_TOP=$$($(1)_TOP) TIMER_SETTINGS=$(VIEWS_TIMER) \
 	  $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) $(LAYOUT_SCRIPTS)/abstract.tcl \
 	  > $$($(1)_VIEWS_LOGS)/abstract_$$$$corner.log 2>&1 || { tail -20 $$($(1)_VIEWS_LOGS)/abstract_$$$$corner.log; exit 1; }; \
 	done
@@ -110,11 +114,11 @@ VIEWS_CHECK_LIB = $(top_VIEWS_BASE)_slow.lib
 VIEWS_CHECK_ROUTED = $(VIEWS_CHECK)/sge_top_slow_routed.rpt
 
 $(VIEWS_CHECK_ROUTED): $(top_VIEWS_BASE).odb $(top_VIEWS_BASE)_slow.spef $(top_VIEWS_SDC) constraints/grade.tcl \
-  scripts/liberty_readback.tcl $(VIEWS_DIR)/slice/sge_slice_slow.lib
+  scripts/liberty_readback.tcl $(VIEWS_TIMER) $(VIEWS_DIR)/slice/sge_slice_slow.lib
 	mkdir -p $(@D)
 	libs="$$($(call views_cells,top,WC)) $(VIEWS_DIR)/slice/sge_slice_slow.lib"; \
 	LIB_FILES="$$libs" DESIGN_DB=$(top_VIEWS_BASE).odb SPEF_IN=$(top_VIEWS_BASE)_slow.spef SDC_IN=$(top_VIEWS_SDC) \
-	  REPORT_OUT=$@ $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) scripts/liberty_readback.tcl \
+	  TIMER_SETTINGS=$(VIEWS_TIMER) REPORT_OUT=$@ $(PIN_CPUS) $(LAYOUT_TOOL) -exit -threads $(FLOW_THREADS) scripts/liberty_readback.tcl \
 	  > $(VIEWS_CHECK)/readback.log 2>&1 || { tail -20 $(VIEWS_CHECK)/readback.log; rm -f $@; exit 1; }
 
 .PHONY: views-check views-check-selftest
