@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_IN)
 unset_timing_derate
 
+# Timer settings of the view's own session
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  source $::env(TIMER_SETTINGS)
+}
+
 set report [open $::env(REPORT_OUT) w]
 
 # Clocks and their latency, internal latency of the macros included

@@ -31,6 +31,13 @@ if {[info exists ::env(RCX_RULES)]} {
 # top than it stands.
 unset_timing_derate
 
+# Gates whose inputs carry one signal are timed with those inputs one at a
+# time, as the sign-off's timer does. Left switching together, they were judged
+# differently here than in the routed timing, and hold arcs came out long.
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  source $::env(TIMER_SETTINGS)
+}
+
 set top $::env(LEVEL_TOP)
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${top}_$corner $::env(ABSTRACT_DIR)/${top}_$corner.lib
