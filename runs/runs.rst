@@ -217,6 +217,26 @@ that decided something follow the table.
      - 0
      - 0
      - 
+   * - R2
+     - 1fcb22f (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S5, SIGNOFF PASS
+     - +17.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
+   * - R2
+     - 1fcb22f (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T11, SIGNOFF FAIL (mutants)
+     - +18.7
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 9,344 (59,728 cells)
 
 Records
 -------
@@ -243,7 +263,15 @@ Records
   utilization.
 - ``deliverable_reports.rst``: the clock trunk, timing, grade and idle power
   reports of the statement of work, on run C1's layouts.
-- ``release.rst``: the release runs of the sign-off command at both levels.
+- ``release.rst``: the release runs of the sign-off command at both levels,
+  for release 1.0 and for release 1.0.1 (run R2).
+- ``slice_timing_in_place.rst``: the slice's inner paths in flat timing
+  against its own sign-off, and the flat runs brought to the sign-off's
+  extraction and timer reading.
+- ``top_liberty_readback.rst``: the nine hold arcs of the top's view, traced
+  to one gate timed with joint inputs, and the fix.
+- ``top_mutants_catch.rst``: bench stimulus against survivors 4 and 5.
+- ``top_mutants_proofs.rst``: proofs of the top's surviving mutants.
 - ``closing_signoff.rst``: the closing ``make signoff`` on a clean clone,
   with its own checks (run C1).
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
