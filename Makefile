@@ -27,9 +27,9 @@ bench:
 	signoff run signoff/sge_top.toml --only lock,design,bench --out build/signoff/bench_top
 	signoff run signoff/sge_slice.toml --only lock,design,bench --out build/signoff/bench_slice
 
-# Proofs that two surviving mutants of the top's draw change no result
+# Proofs on surviving mutants of the top's draw, each beside a control that must fail
 mutant-proofs:
-	bash tests/mutants/run.sh
+	$(PIN_CPUS) bash tests/mutants/run.sh build/mutant_proofs $(FLOW_THREADS)
 
 # Top registers facing a slice against that slice's port registers, pair by
 # pair at SS end of life, from the flat timing run; the bad input is the same

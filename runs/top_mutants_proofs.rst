@@ -8,49 +8,132 @@ flattened top and gives up after its time limit. The project's equivalence
 checker compares a netlist with its RTL register by register, which cannot
 show masking that holds only over reachable states, so these proofs use
 property checking on small harnesses that instantiate the real RTL modules.
-``make mutant-proofs`` runs them all, and each proof has a control that must
-fail, so that the harness is seen to find a difference where one exists.
 
-=====  ============================================  ==========================  ==================
-No.    Survivor                                      Harness                     Result
-=====  ============================================  ==========================  ==================
-0      loop's sticky constant (u_slice1)             ``miter_m0``                proved
-1      pair adder's shift for a leading one at bit   ``miter_m1``                proved for the
-       4 (u_slice5)                                                              adder's operands
-4      slice 2's ``status_ready`` before its row     ``m4_lockstep``             lockstep proved,
-       queue is primed                                                           masking not proved
-5      slice 2's pair busy stuck at 0                none                        not proved
-11     slice 4's ``gather_out_valid`` held high      ``m11_gather``              proved under three
-       outside reset                                                             assumptions
-=====  ============================================  ==========================  ==================
+Each mutant copy is made at run time from the RTL file by a one-line edit, and
+the run stops if the edit no longer matches, so no copy can drift from the RTL.
+Memory read data is free in every cycle. Where a harness holds clock gates,
+the gate cell is modelled as the library builds it (an enable latch that is
+open while the clock is low, and an AND), and the proof runs with every clock
+edge modelled (multiclock), so a gated register sees only the edges that its
+gate passes. ``make mutant-proofs`` runs every proof and its control, three at
+a time on the cores that ``FLOW_THREADS`` gives.
+
+=====  ============================  ================  ==========  =====================
+No.    Survivor                      Harness           Verdict     Control fails at
+=====  ============================  ================  ==========  =====================
+0      loop's sticky constant        ``miter_m0``      proved      SAT model, at once
+       (u_slice1)
+1      pair adder's shift for a      ``m1_pair``       proved      step 2
+       leading one at bit 4
+       (u_slice5)
+4      slice 2's ``status_ready``    ``m4_lockstep``   not proved  step 9
+       before its row queue is
+       primed
+5      slice 2's pair busy stuck     none              not proved
+       at 0
+11     slice 4's                     ``m11_gather``    not proved  step 27
+       ``gather_out_valid`` held
+       high outside reset
+=====  ============================  ================  ==========  =====================
+
+Times are from one ``make mutant-proofs`` run on three cores (5 min 14 s in
+all): ``miter_m0`` under a second, ``m1_pair`` 48 s (control 29 s),
+``m11_gather`` 185 s (control 282 s) and ``m4_lockstep`` under a second.
+
+Mutant 0
+--------
+
+The mutant compares the trailing-zero count of operand ``a`` in the align
+stage of the loop's lane 1 with 25 instead of 24. In ``sge_acc_loop`` each
+lane is the align stage, a plain register (``aligned_q``), the norm stage and
+the sum register, with no enable or reset, and ``aligned`` drives nothing but
+``aligned_q``. The lane's sum two edges after its operands is therefore the
+norm stage applied to the align stage, whatever state the lane starts in. The
+miter ``miter_m0`` holds both halves of the design and of the mutant, with
+both 32-bit operands free, and compares the 32-bit sums. SAT proves them equal
+for every pair of operands. This is the whole lane, so no context is needed.
+
+The control moves the threshold of the same sticky bit (``+ 6'd2`` for
+``+ 6'd3``). SAT finds a pair of operands (``a`` = 0xEC04DD40, ``b`` =
+0x7000435D) whose sums differ.
+
+Mutant 1
+--------
+
+The mutant sets the norm stage's shift to 31 when the leading one of the sum
+is at bit 4, in lane 1 of slice 5's pairing stage. The pair adder's operands
+are formed inside ``sge_acc_pair``: each is a product's top 24 bits with a
+zero low byte, and the second is -0 for a single. Sums of two such numbers
+never have their leading one at bit 4, but the earlier miter took that form as
+given. The harness ``m1_pair`` now holds two whole ``sge_acc_pair`` units,
+the design and a copy whose lane 1 takes the mutant adder, with every input
+free (``rst``, valid, column, drain and all 96 product bits). Both start in
+one common state. The proof (PDR) shows that every register but the lane sums
+agrees at every edge, and that every output (``emit_valid``, ``emit_column``,
+``holding``, all 128 ``operand`` bits and ``busy``) agrees from the second
+edge on. The first edge is left out because an align register may power up
+holding a sum that no operands give. Because the operands are free, the
+multipliers ahead of the stage are covered as well.
+
+The control puts the same change at bit 11, which these operands can reach
+(two products one unit apart). Bounded model checking finds a difference at
+step 2.
 
 Mutant 11
 ---------
 
-The gather crossbar takes a slice's row only when its delayed grant for that
-slice is set and the slice's ``gather_out_valid`` is high (``sge_gather_xbar``,
-``select_valid_now``). If the grant line implies the valid in every reachable
-state, a valid held high changes nothing. The harness ``m11_gather`` holds
-the top's reset control (``sge_reset_ctrl``), slice 4's control unit
-(``sge_slice_ctrl``), its ``sge_owner`` with the pair stage and loop, and the
-gather crossbar, with the
-memories' read data and the other slices' gather outputs free in every cycle.
-It proves by k-induction (depth 20, 2 s) that ``select_valid_now[4]`` implies
-slice 4's ``gather_out_valid`` from the seventh edge on. The control checks
-``select_valid[1]``, one edge early, and fails in the base case at step 12.
+The mutant holds slice 4's ``gather_out_valid`` high at every slice clock edge
+outside reset. The gather crossbar takes an owner's row only where its delayed
+grant for that owner is set and the owner's valid is high, so the mutant is
+masked if the delayed grant implies the design's valid at every edge at which
+the gather clock runs. That needs three things: the grant and the accumulate
+or unload reach the owner on the same edge, the slice's root gate and the
+crossbar's stage gates pass the same edges while a grant is in flight, and a
+reset takes both down in order.
 
-The proof assumes three things that the harness does not build:
+``m11_gather`` is a miter. It holds the top's reset control, its clock control
+with all three stage gates, slice 4's control (root gate, reset and clock
+enable registers) and its whole owner, and two gather crossbars, one fed with
+the design's valid and one with the mutant's. The two designs share every
+other register, because the mutant changes only the next value of this one
+register. The request crossbar's output registers are modelled with free next
+values on the crossbar's gated clock. The clock demand, ``scan_en`` and the
+other owners' gather outputs are free. Both crossbars start in one state, the
+core reset is low for the first three edges, and every output of both
+crossbars (``gather_in_valid``, ``gather_in_data``, ``unload_valid``,
+``unload_data``) is compared from the fourth edge on. PDR proves it, together
+with the invariants that tie the grant delay line to the owner's pipeline.
 
-- A grant for slice 4 comes with an accumulate or unload request at the
-  slice's request port on the same edge. In the request crossbar both
-  registers (``grant_valid`` and ``req_in_valid``) load on the same edge from
-  the same grant, and a load request never meets a group grant. The latter
-  follows from the crossbar's assertion that loads come only while no group
-  is in flight, which no bench run has broken (a failed assertion fails the
-  run), but which is not proved.
-- No grant comes within four edges of a core reset.
-- Every clock gate is open: the harness runs on one clock, with the gate
-  cells passing the clock unchanged.
+It takes as given two properties of the request crossbar's registers for
+slice 4, which the old harness also stood on in another form:
+
+- A grant comes with a request whose operation is accumulate or unload.
+- While a grant or request is in the registers, the clock enable is high,
+  ``clocks_ready`` is high and the hold count is 8.
+
+The harness ``m11_control`` states both, and the crossbar's own assertion that
+loads come only while no group is in flight, against the real reset and clock
+control, register block, issue control, router link, request crossbar and
+gather crossbar, with the ring, the slices' requesters and the weight-gradient
+link free. It has not decided. PDR ran for an hour without a result, and
+k-induction (depth 12) fails its step. The invariants that it needs relate
+the issue control's counters (slots and groups left, groups in flight) to the
+crossbar's queue, and the unload unit's counts of rows issued and returned to
+the requests in the crossbar and the gather pipeline. Without the last one the
+harness finds a false failure: with unload returns free, the router link ends
+an unload early and drops its busy flag while rows are still to be requested.
+``make mutant-proofs`` therefore does not run ``m11_control``, and mutant 11
+is not proved.
+
+Compared with the old proof, the open clock gates and the rule that no grant
+comes within four edges of a core reset are gone: the gates gate, the core
+reset may come at any edge after the first, and ``scan_en`` is free. What
+stays open is the pair of crossbar properties above.
+
+The control holds the mutant's valid at 0 instead of 1, with the invariant
+that the mutant's valid covers the design's left out. PDR finds a grant for
+slice 4 that the two crossbars return differently, at step 27 (about 13 clock
+edges).
 
 Mutant 4
 --------

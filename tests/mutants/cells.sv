@@ -1,17 +1,24 @@
 // Library cell and macro views for the formal harnesses
 
-// The harnesses run on one clock with every gate open. The record lists this
-// as an assumption for each proof that passes through a gate.
+// Latch-based clock gate as in the library: the enable is caught while CLK is
+// low and gates the following high phase. Harnesses that use it run with
+// multiclock, so that a gated clock carries only the edges that the cell passes.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic ENA,
   input  logic SE,
-  // verilator lint_on UNUSEDSIGNAL
   output logic GCLK
 );
 
-  assign GCLK = CLK;
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
 
 endmodule
 
