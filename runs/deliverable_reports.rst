@@ -86,10 +86,10 @@ top    fresh  func   SS      +92.1         n/r           +37.2        n/r
 top    fresh  func   FF      +306.2        n/r           +13.3        n/r
 top    fresh  shift  SS      +510.9        n/r           +37.2        n/r
 top    fresh  shift  FF      +558.4        n/r           +13.3        n/r
-flat   eol    func   SS      +6.3          0.0           +32.0        0.0
-flat   eol    func   FF      +299.2        0.0           +12.9        0.0
-flat   fresh  func   SS      +74.3         0.0           +36.7        0.0
-flat   fresh  func   FF      +306.5        0.0           +12.9        0.0
+flat   eol    func   SS      +17.2         0.0           +29.1        0.0
+flat   eol    func   FF      +299.1        0.0           +12.4        0.0
+flat   fresh  func   SS      +80.0         0.0           +36.6        0.0
+flat   fresh  func   FF      +306.1        0.0           +12.4        0.0
 =====  =====  =====  ======  ============  ============  ===========  ===========
 
 n/r: not reported, sign-off records the worst slack of each mode and corner
@@ -101,8 +101,11 @@ they read -128,322.2 and -22,277.6 ps. With three cores, the four sign-off
 runs took 4.0 (slice, end of life), 5.1 (slice, fresh), 10.5 (top, end of
 life) and 9.7 minutes (top, fresh), and the four flat sessions 1.6 minutes.
 
-The end-of-life figures at SS and FF are those of C1 (slice +17.3 and
-+12.4 ps, top +18.7 and +13.3 ps, flat +6.3 and +12.9 ps). Hold at FF does
+The end-of-life figures at SS and FF are those of C1 and R2 (slice +17.3
+and +12.4 ps, top +18.7 and +13.3 ps). The flat rows were made again on the
+same layouts once flat timing read the sign-off's own extraction and its
+reading of gates' inputs (``runs/slice_timing_in_place.rst``); before, they
+read +6.3 and +12.9 ps at end of life. Hold at FF does
 not move with the grade at either level. Its worst path runs from one flop's
 output to the scan input of a flop on the same leaf buffer (``hold.rpt`` of
 each run), so the common clock path is removed and what is left of the clock
@@ -177,5 +180,5 @@ Not run
 - The flat runs are in func mode only, at SS and FF. Shift mode and the
   typical corner are in the sign-off runs, and TT is left out of the table.
 - The port register match, which reads the same slow end-of-life flat log,
-  still fails at 48.7 ps (u_slice6) against 30 ps, as listed in
+  still fails at 50.7 ps (u_slice6) against 30 ps, as listed in
   ``signoff/pending``.
