@@ -46,10 +46,11 @@ Clock arrival and insertion
 
 The tile drives ``clk`` and ``ring_clk`` at the block's pins with no
 latency of its own assumed. Inside, at SS and end of life (``make
-flat-timing``, run C1), ``clk`` reaches the top's registers 553.2 to 609.3 ps
-after the pin and every register of both levels within 544.8 to 609.3 ps
-(insertion 609.3 ps, spread 64.5 ps, against 650 and 120 ps). ``ring_clk``
-reaches its 98 registers 125.3 to 130.2 ps after its pin. The port budgets in
+flat-timing`` on the layouts of run C1, read with the sign-off's
+extraction), ``clk`` reaches the top's registers 563.5 to 616.2 ps after the
+pin and every register of both levels within 551.8 to 616.2 ps (insertion
+616.2 ps, spread 64.3 ps, against 650 and 120 ps). ``ring_clk``
+reaches its 98 registers 128.7 to 135.1 ps after its pin. The port budgets in
 the link table count from the mean arrival at the block's port registers, so
 the tile's own paths to and from the links see the budget as it stands.
 
@@ -192,26 +193,21 @@ period and output transitions are not compared. ``make views-check-selftest``
 shows that a setup arc moved by 10 ps, a missing hold arc, an output without
 arcs and a line that is no Liberty each fail the check.
 
-On the layouts of run T11 the check fails on 9 of its 3,040 arcs, all of
-them hold. For ``router_rx_tdata[0]`` to ``[3]``, ``wgrad_tready``
-and ``router_tx_tready`` the view asks 3.3 to 6.5 ps more hold than the
-routed top needs (at most 2.24%), which errs on the safe side. The worst
-differences of the other arcs are 0.24 ps for setup, 0.99 ps for
-clock-to-output and 0.00 ps for clock latency. The cause of the hold
-difference is not yet known. For ``router_rx_tdata[0]`` it stays at 6.5 ps
-for input slews from 0 to 80 ps and clock slews from 0 to 99 ps, and it comes
-from one register: a view written with the checks of every other register
-that this input reaches disabled still gives 297.87 ps from
-``u_link.u_unload.rows_to_issue[0]`` alone, 7.4 ps above that register's
-routed margin.
+Both the view sessions and the read-back take the inputs of a gate that carry
+one signal one at a time, as the sign-off's timer does. The layout tool's
+timer would otherwise take them as switching together, which it judged
+differently while writing the view than while timing the routed top, and
+nine hold arcs of the router link asked up to 6.5 ps too much. On the layouts
+of run T11 every one of the 3,040 arcs matches: the worst differences are
+0.24 ps for setup, 0.01 ps for hold, 0.99 ps for clock-to-output and 0.00 ps
+for clock latency.
 
 Open items
 ----------
 
 The design is not signed off. The top's mutant draw catches 25 of 30 (26
 needed). The plan's clock budgets are missed: the crossbar stages and the
-slices' port registers are matched within 48.7 ps instead of 30 ps, and
-``clk`` reaches three slices' pins up to 259 ps after the pin without derate
-instead of 250 ps. Insertion and spread over both levels meet their limits.
-The top's SS Liberty view asks up to 6.5 ps more hold than the routed top on
-six inputs (see Views). The README lists every item with its run.
+slices' port registers are matched within 50.7 ps instead of 30 ps, and
+``clk`` reaches six slices' pins up to about 271 ps after the pin without
+derate instead of 250 ps. Insertion and spread over both levels meet their
+limits. The README lists every item with its run.

@@ -374,12 +374,12 @@ register of both levels within 120 ps.
 The slice's timing views are written without derates, so that the top
 applies the grade once to the slice's arcs, and the tree builder takes each
 slice's own latency from its view. On the routed top (run T11 in ``runs/``),
-``clk`` reaches the slice pins at 272.5 to 299.7 ps and the top's registers at
-553.2 to 609.3 ps at SS end of life. Over every register of both levels the
-insertion is 609.3 ps and the spread 64.5 ps. The slice pins miss their
-250 ps budget by up to 9 ps without derate, which the slices' own trees take
-back, and the crossbar stages meet their slices' port registers within
-48.7 ps, not 30 ps.
+``clk`` reaches the slice pins at 281.6 to 313.2 ps and the top's registers at
+563.5 to 616.2 ps at SS end of life, read with the sign-off's extraction.
+Over every register of both levels the insertion is 616.2 ps and the spread
+64.3 ps. The slice pins miss their 250 ps budget by up to about 21 ps without
+derate, which the slices' own trees take back, and the crossbar stages meet
+their slices' port registers within 50.7 ps, not 30 ps.
 
 Every clock net above the last buffer level runs on the trunk layers, M6 and
 M7 at the top and M5 and M6 in a slice. The check of the routed layout allows
