@@ -29,8 +29,8 @@ No.    Survivor                      Harness           Verdict     Control fails
 4      slice 2's ``status_ready``    ``m4_lockstep``   not proved  step 9
        before its row queue is
        primed
-5      slice 2's pair busy stuck     none              not proved
-       at 0
+5      slice 2's pair busy stuck     ``m5_owner``,     not proved  step 15, step 53
+       at 0                          ``m5_issue``
 11     slice 4's                     ``m11_gather``    not proved  step 27
        ``gather_out_valid`` held
        high outside reset
@@ -39,6 +39,7 @@ No.    Survivor                      Harness           Verdict     Control fails
 Times are from one ``make mutant-proofs`` run on three cores (5 min 14 s in
 all): ``miter_m0`` under a second, ``m1_pair`` 48 s (control 29 s),
 ``m11_gather`` 185 s (control 282 s) and ``m4_lockstep`` under a second.
+The survivor 5 harnesses take 1 s and 19 s (controls 1 s and about 40 s).
 
 Mutant 0
 --------
@@ -169,11 +170,55 @@ Not proved for mutant 4:
 Mutant 5
 --------
 
-No harness was finished. Mutant 5 lets slice 2 report ``status_acc_idle``
-while a product waits in its pair stage and the loop is empty. After the
-last group's drain the held product leaves at most two edges later, so the
-issue control would see a wrong idle bit only four or five edges after the
-drain, the first two edges at which it can end the layer. The layer also
-needs its last weight-gradient beat, which follows the last group's gradients
-through the outstanding queue, the lanes (five edges), the gradient buffer and
-the link, and so comes later than that. This is reasoning, not proof.
+Mutant 5 ties slice 2's pairing stage ``busy`` to 0, so the slice reports
+``status_acc_idle`` while a product waits there. In ``sge_top`` that bit goes
+only to ``u_issue.acc_idle_q[2]``, which is read only in ``layer_end``. Two
+harnesses split the masking, and both prove by k-induction from reset with a
+latch-based gate model and every clock edge modelled (``m5_run.sh``, in
+``make mutant-proofs``):
+
+- ``m5_owner`` holds slice 2's control unit with its root gate, driving the
+  original ``sge_owner`` and a copy whose ``u_pair.busy`` is tied to 0 after
+  elaboration, with every slice input, ``scan_en`` and the memory read data
+  free. From the fourth open gate edge after the slice takes a drain, with no
+  accumulate after it, the two ``status_acc_idle`` outputs are equal (depth
+  24 steps, 1 s). The control, a window of three edges, fails in the base
+  case at step 15.
+- ``m5_issue`` holds the top's reset and clock control, register block, issue
+  control, router link and request crossbar, and slice 2's control unit, with
+  the slices' outputs free. It proves that whenever ``layer_end``'s other
+  terms hold, slice 2 was already four edges into that window one edge
+  earlier, its gate open throughout and no accumulate sent to it after the
+  drain (depth 24 steps, 19 s). The control, which lets the last beat come
+  one edge earlier, fails in the base case at step 53.
+
+``m5_issue`` assumes that a layer's last beat moves no earlier than five
+edges after the edge that raises ``ctrl_drain``, and this is not proved.
+The bench saw it at eight edges or more (``runs/top_mutants_catch.rst``). A
+bounded check of the whole top without its ring node (``m5_beat``, eight
+real slices, both crossbars and the weight-gradient link, not in the run)
+found no violation up to step 67 before it was stopped at 24 minutes, which
+covers only the shortest layers; its control (no last beat while a layer
+runs) fails at step 67. A proof would need the whole gradient path of every
+slice with counting invariants across its queues. Survivor 5 is therefore
+masked under one unproved assumption, not proved.
+
+Found on the way
+----------------
+
+- An induction counterexample of ``m5_issue``, confirmed from reset by a
+  bounded run (``sby -f -d OUT tests/mutants/m5_issue.sby start_gap``, fails
+  at step 31 in 6 s), shows a ``START`` taken on the cycle at which the
+  clock controller's eight-cycle hold runs out. ``clocks_ready`` is then still
+  high for one cycle while ``clock_en`` is already low, so ``ctrl_start``
+  meets the slices' closed root gates, and the slices never take ENTRIES and
+  ROWS. That breaks the interface's rule that ``ctrl_clock_en`` rises four
+  cycles before a ``ctrl_start``. The ``START`` in the trace keeps the
+  register table's rules. It has not been tried in the simulator or on the
+  bench, and the RTL is frozen, so it stands as an open weakness.
+- In a first version of ``m5_owner`` the free inputs were internal variables
+  without a driver, as in ``m4_lockstep`` and ``m11_gather``, and the slice
+  reset register then took a free value of its own, so the reset assumption
+  did not reset it. Making the free inputs ports of the harness cured it. A
+  small test of the same pattern did not show it, and the reset of the
+  ``m4_lockstep`` and ``m11_gather`` harnesses has not been checked in a trace.

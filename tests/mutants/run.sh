@@ -86,6 +86,12 @@ run harness m11_gather prove proved
 run harness m11_gather control failed
 run harness m4_lockstep prove proved
 run harness m4_lockstep control failed
+
+# Survivor 5: slice 2's owner and the top's issue side, in their own script
+survivor_5() {
+  bash tests/mutants/m5_run.sh "$out/m5" > "$out/results/m5_proofs"
+}
+run survivor_5
 wait
 
 # m11_control has not decided in an hour of PDR, so it is left out of the run
