@@ -23,7 +23,7 @@ Pins                   Edge   Layers        Notes
 ``scan_en``
 ``ring_*`` (68)        north  M7            beside the clock
 ``scan_*[64..67]``     north  M7            the top's own chains
-``scan_*[0..63]``      north, M5            beside each slice's far edge, the
+``scan_*[0..63]``      north  M5            beside each slice's far edge, the
                        south                top row's on the north edge
 =====================  =====  ============  ==================================
 
