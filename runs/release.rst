@@ -42,7 +42,8 @@ The own checks that followed all passed but the port register match
 extraction (``runs/slice_timing_in_place.rst``): setup +17.2 ps at SS end of
 life and +80.0 ps fresh, hold +12.4 ps at FF, insertion 616.2 ps, spread
 64.3 ps. The commits after 1fcb22f change no input of the sign-off (view
-rules, proofs, records and documents only).
+rules, proofs, records and documents only), and release 1.0.1 is named at
+d010c37, where CI passed in a clean clone (30 steps, 1 listed miss).
 
 Release 1.0
 -----------
