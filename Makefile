@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/views.mk
+include tools/start_clock_gap.mk
 include tools/checks.mk
 include tools/equiv.mk
 include tools/power.mk

@@ -272,6 +272,8 @@ Records
   to one gate timed with joint inputs, and the fix.
 - ``top_mutants_catch.rst``: bench stimulus against survivors 4 and 5.
 - ``top_mutants_proofs.rst``: proofs of the top's surviving mutants.
+- ``start_clock_gap.rst``: a ``START`` on the last edge of the clock hold
+  hangs the layer.
 - ``closing_signoff.rst``: the closing ``make signoff`` on a clean clone,
   with its own checks (run C1).
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the

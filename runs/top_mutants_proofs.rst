@@ -214,8 +214,8 @@ Found on the way
   meets the slices' closed root gates, and the slices never take ENTRIES and
   ROWS. That breaks the interface's rule that ``ctrl_clock_en`` rises four
   cycles before a ``ctrl_start``. The ``START`` in the trace keeps the
-  register table's rules. It has not been tried in the simulator or on the
-  bench, and the RTL is frozen, so it stands as an open weakness.
+  register table's rules. A directed testbench then showed the hang on the
+  whole top in the simulator (``runs/start_clock_gap.rst``).
 - In a first version of ``m5_owner`` the free inputs were internal variables
   without a driver, as in ``m4_lockstep`` and ``m11_gather``, and the slice
   reset register then took a free value of its own, so the reset assumption
