@@ -79,17 +79,17 @@ results prepares the bank for the next layer.
 Index entry
 ~~~~~~~~~~~
 
-=======  ============  ========================================================
-Bits     Field         Meaning
-=======  ============  ========================================================
-15:0     ``weight``    BF16 weight
-18:16    ``owner``     slice that owns the column (low three bits of the
-                       global column)
-26:19    ``column``    local column in the owner's banks
-27       ``row_first`` the entry is the first one of its row in the stored list
-28       ``null``      the slot carries no nonzero
-31:29                  zero
-=======  ============  ========================================================
+=======  =============  ========================================================
+Bits     Field          Meaning
+=======  =============  ========================================================
+15:0     ``weight``     BF16 weight
+18:16    ``owner``      slice that owns the column (low three bits of the
+                        global column)
+26:19    ``column``     local column in the owner's banks
+27       ``row_first``  the entry is the first one of its row in the stored list
+28       ``null``       the slot carries no nonzero
+31:29                   zero
+=======  =============  ========================================================
 
 The list is stored in forward row order and replayed backwards, from entry
 ``ENTRIES-1`` down to entry 0. Replay starts at row ``ROWS-1``, and moves to
@@ -353,7 +353,11 @@ branch, and every other port register sits behind its root clock gate. The
 gate is open on an edge when ``ctrl_clock_en`` was taken high at the edge
 before, and on every edge of a reset. The top raises ``ctrl_clock_en`` four
 cycles before it sends a ``ctrl_start`` or a request and lowers it eight
-cycles after the last demand, so each relation falls on open edges.
+cycles after the last demand, so each relation falls on open edges. This
+holds for ``START``, load and unload alike, on every edge: a command taken
+while the enable is up sends its ``ctrl_start`` or first request once the
+enable has been up four cycles, and one taken on the edge at which the
+enable falls, or later, raises it again and waits four cycles afresh.
 
 Requests and the gather return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

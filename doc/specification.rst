@@ -266,6 +266,16 @@ Clock enables
   cycles before sending a start or a request, so that the gated registers see
   them. ``STATUS.CLOCKS_ON`` shows the enable.
 
+  The same rule holds for each command, ``START`` through the ring and a load
+  or unload on the router link. A command taken while the enables are up,
+  the hold included, keeps them up and goes on once they have been up four
+  cycles. One taken on the edge at which they fall, or later, raises them
+  again and waits four cycles afresh before its ``ctrl_start`` or first
+  request: the clock controller reports its clocks ready only while the
+  enables are up and have been for four cycles. No command is refused, and
+  ``ctrl_clock_en`` is high at least four edges before any ``ctrl_start``
+  or request on every edge.
+
 Port budgets between the levels
   Every slice port has a register at both ends. The top's side takes 60% of
   the period (571 ps in ``func``) for its clock-to-output, the mismatch between

@@ -49,7 +49,11 @@ module sge_clock_ctrl (
     end
   end
 
-  assign clocks_ready = (on_count == READY_CYCLES[$bits(on_count)-1:0]);
+  // Ready only while the enables are up: on the edge at which clock_en falls,
+  // on_count still holds READY_CYCLES for one cycle, and a start or request
+  // sent then would reach shut gates. A demand in that cycle raises the
+  // enables again and waits READY_CYCLES afresh.
+  assign clocks_ready = clock_en && (on_count == READY_CYCLES[$bits(on_count)-1:0]);
 
   // Top stage gates, held open during reset
   assign gate_enable = clock_en || rst;
