@@ -6,15 +6,15 @@ from the spine's M2 rails to the M7 straps, and a static drop of 4.51% (VDD)
 and 4.73% (VSS) once each slice draws its measured 51.0 mW. A trial (T7) on
 the working tree, not committed, changed only the grid script against T6:
 
-========================  ======================  ======================
-Setting                   T6                      T7 (trial)
-========================  ======================  ======================
-M2-to-M7 connection       default cut pitch       ``-cut_pitch {0.34 0.08}``
-M7 straps                 0.544 um, 10.8 um pitch 1.088 um, 10.8 um pitch
-M8 straps                 1.6 um, 12.5 um pitch   2.0 um (the layer's
-                                                  widest), 12.5 um pitch
-M9 straps under pads      1.6 um                  2.0 um
-========================  ======================  ======================
+========================  =========================  ============================
+Setting                   T6                         T7 (trial)
+========================  =========================  ============================
+M2-to-M7 connection       default cut pitch          ``-cut_pitch {0.34 0.08}``
+M7 straps                 0.544 um, 10.8 um pitch    1.088 um, 10.8 um pitch
+M8 straps                 1.6 um, 12.5 um pitch      2.0 um (the layer's
+                                                     widest), 12.5 um pitch
+M9 straps under pads      1.6 um                     2.0 um
+========================  =========================  ============================
 
 The trial routed with no marker, and the routed gate passed at both corners
 (setup +3.0 ps at SS end of life, hold +11.0 ps at FF, against +20.0 and
