@@ -1077,6 +1077,170 @@ module sge_tb;
       fail($sformatf("%s: wgrad beats after an ignored START", where));
   endtask
 
+  // START against the end of the clock hold
+
+  realtime last_rise = 0.0;
+  real write_phase_ns = -1.0;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  // edges of the latest trial, from the ports and LAYER_CYCLES
+  longint trial_write;
+  longint trial_header;
+  longint trial_start;
+  int trial_layer_cycles;
+
+  task automatic wait_clocks_off(input string where);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while ((status[STATUS_CLOCKS_ON] || status[STATUS_LINK_BUSY] || status[STATUS_RUNNING]) && tries < 50);
+    if (status[STATUS_CLOCKS_ON] || status[STATUS_LINK_BUSY] || status[STATUS_RUNNING])
+      fail($sformatf("%s: STATUS %08h, the clocks stay on", where, status));
+  endtask
+
+  // One START written from a ring_clk falling edge, with a dropped router
+  // command (command 0) put on router_rx header_delay edges later to start a
+  // clock hold, or none for a negative delay. The layer is run and checked, and
+  // its START edge is the last beat's edge less LAYER_CYCLES.
+  // Every write leaves at the clk phase of the first one, to within 20 ps, so
+  // that its crossing into clk takes the same number of edges. The two clocks
+  // slip by 8 ps every second ring cycle, so this can wait a few microseconds.
+  task automatic hold_trial(sge_layer_model layer, input int header_delay, input string where, output bit hung);
+    logic [1:0] answer;
+    logic [31:0] back;
+    logic [31:0] layer_cycles;
+    bit dropped_one;
+    real phase;
+
+    wait_clocks_off(where);
+    layer.run();
+    u_wgrad.clear();
+    do begin
+      @(negedge ring_clk);
+      phase = $realtime - last_rise;
+    end while (write_phase_ns >= 0.0 && (phase - write_phase_ns > 0.02 || write_phase_ns - phase > 0.02));
+    if (write_phase_ns < 0.0)
+      write_phase_ns = phase;
+    trial_write = cycle;
+    trial_header = -1;
+    trial_start = -1;
+    trial_layer_cycles = -1;
+    fork
+      begin
+        u_ring.immediate = 1;
+        ring_packet(OP_WRITE, 17'd0, REG_CONTROL, 32'h1, answer, back, dropped_one);
+        if (answer != RESP_DONE)
+          fail($sformatf("%s: START write answered %s", where, response_name(answer)));
+      end
+      begin
+        if (header_delay >= 0) begin
+          while (cycle < trial_write + header_delay)
+            @(negedge clk);
+          u_router.immediate = 1;
+          router_send({command_header(4'd0, 0, 0, 0, 0)});
+          if (u_router.accepted_cycle.size() == 1)
+            trial_header = u_router.accepted_cycle[0];
+        end
+      end
+    join
+
+    wait_beats(layer.entries, 60 * layer.entries + 2000, where);
+    hung = (u_wgrad.beats.size() < layer.entries);
+    if (hung)
+      return;
+    wait_done(where);
+    wait_cycles(10);
+    compare_beats(layer, where);
+    reg_read(REG_LAYER_CYCLES, layer_cycles);
+    trial_layer_cycles = int'(layer_cycles);
+    trial_start = u_wgrad.beat_cycle[u_wgrad.beat_cycle.size() - 1] - longint'(layer_cycles);
+    if (header_delay >= 0 && trial_header < 0)
+      fail($sformatf("%s: the router command was not taken", where));
+  endtask
+
+  // A START is moved one edge at a time against the hold left by a router
+  // command until it lands on the edge at which the hold runs out. A START
+  // taken while the enables are up runs at once, and one taken on that edge
+  // or later waits for them to be raised again, so that edge is the first one
+  // whose layer takes as long as a START with the clocks off. Every trial runs
+  // the same layer, and the accumulators are checked after the last.
+  task automatic test_start_at_hold_end();
+    sge_layer_model layer;
+    sge_layer_builder builder;
+    int write_lead;
+    int cold_cycles;
+    int distance;
+    int landed_distance;
+    bit hung;
+    bit waited [int];
+    longint start_at [int];
+    longint header_at [int];
+    int cycles_at [int];
+
+    layer = new();
+    builder = new_builder();
+    random_schedule(layer, builder, 24, 8, 10, 1'b0);
+    load_layer(layer, builder, 1'b0);
+    wait_link_idle("START at the hold's end");
+    reg_write(REG_ENTRIES, layer.entries);
+    reg_write(REG_ROWS, layer.rows);
+
+    // with the clocks off
+    hold_trial(layer, -1, "START with the clocks off", hung);
+    write_lead = int'(trial_start - trial_write);
+    cold_cycles = trial_layer_cycles;
+    $display("BENCH hold: START written at edge %0d with the clocks off, taken at edge %0d, LAYER_CYCLES %0d",
+             trial_write, trial_start, cold_cycles);
+
+    // Distances from the command to the START. The hold is eight cycles after
+    // the last demand, so the search begins near there.
+    distance = 8;
+    landed_distance = -1;
+    for (int trial = 0; trial < 8 && landed_distance < 0 && !hung; trial++) begin
+      hold_trial(layer, write_lead - distance, $sformatf("START hold trial %0d", trial), hung);
+      if (hung) begin
+        $display("BENCH hold trial %0d: START written at edge %0d, command taken at edge %0d, the layer hung",
+                 trial, trial_write, trial_header);
+        break;
+      end
+      distance = int'(trial_start - trial_header);
+      waited[distance] = (trial_layer_cycles >= cold_cycles);
+      start_at[distance] = trial_start;
+      header_at[distance] = trial_header;
+      cycles_at[distance] = trial_layer_cycles;
+      if (waited[distance])
+        $display("BENCH hold trial %0d: command taken at edge %0d, START at edge %0d (%0d after), LAYER_CYCLES %0d, waited for the enables",
+                 trial, trial_header, trial_start, distance, trial_layer_cycles);
+      else
+        $display("BENCH hold trial %0d: command taken at edge %0d, START at edge %0d (%0d after), LAYER_CYCLES %0d, ran at once",
+                 trial, trial_header, trial_start, distance, trial_layer_cycles);
+      if (waited[distance] && waited.exists(distance - 1) && !waited[distance - 1])
+        landed_distance = distance;
+      else if (!waited[distance] && waited.exists(distance + 1) && waited[distance + 1])
+        landed_distance = distance + 1;
+      else
+        distance += waited[distance] ? -1 : 1;
+    end
+
+    // A hung layer keeps RUNNING, so a core reset ends it.
+    if (hung) begin
+      core_reset(reset_ns);
+      return;
+    end
+    if (landed_distance < 0) begin
+      fail("no START landed on the edge at which the clock hold runs out");
+      return;
+    end
+    $display("BENCH hold: START landed on edge %0d, %0d edges after the command, where the hold runs out; LAYER_CYCLES %0d there and %0d one edge earlier",
+             start_at[landed_distance], landed_distance, cycles_at[landed_distance], cycles_at[landed_distance - 1]);
+    unload_windows(layer, builder, "START at the hold's end");
+  endtask
+
   task automatic test_ring();
     sge_layer_model layer;
     sge_layer_builder builder;
@@ -1296,6 +1460,9 @@ module sge_tb;
     wait_cycles(400);
     compare_beats(layer, "layer of 17 null entries");
     unload_windows(layer, builder, "after the null layer");
+
+    // START on the last edge of the clock hold
+    test_start_at_hold_end();
   endtask
 
   // Core reset at the minimum length while a layer runs and while a load is sent.
