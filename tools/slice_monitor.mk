@@ -7,6 +7,7 @@ PIN_CPUS        ?= taskset -c 0-3
 MONITOR_DIR     ?= build/slice_monitor
 MONITOR_THREADS ?= 4
 MONITOR_FILE     = tb/sge_slice_monitor.sv
+GATE_MONITOR_FILE = tb/sge_gate_monitor.sv
 MONITOR_CELLS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: slice-monitor-bench slice-monitor-selftest
@@ -15,7 +16,7 @@ MONITOR_CELLS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 MONITOR_SOURCES := $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
   models = [m for macro in d['macros'] for m in macro['model'] if m not in d['files']]; \
   print(' '.join(d['files'] + models + d['bench']['files']))")
-MONITOR_SOURCES := $(filter-out $(MONITOR_FILE),$(MONITOR_SOURCES)) $(MONITOR_FILE)
+MONITOR_SOURCES := $(filter-out $(MONITOR_FILE) $(GATE_MONITOR_FILE),$(MONITOR_SOURCES)) $(MONITOR_FILE) $(GATE_MONITOR_FILE)
 
 MONITOR_SIM = $(PIN_CPUS) $(SIM_TOOL) sim -v $(MONITOR_CELLS) --top sge_tb --seed 1 --threads $(MONITOR_THREADS)
 
@@ -46,7 +47,8 @@ slice-monitor-bench:
 MONITOR_CASES = reset_req_out reset_gather reset_grad reset_ready reset_acc_idle \
   gather_late gather_early gather_high_out_of_reset \
   ready_before_primed ready_late ready_after_layer \
-  acc_idle_high pair_busy_low acc_idle_low
+  acc_idle_high pair_busy_low acc_idle_low \
+  gate_start_at_hold_end gate_request_early
 
 reset_req_out_FILE  = sge_replay.sv
 reset_req_out_EDIT  = s/req_out_valid <= 1'b0;/req_out_valid <= 1'b1;/
@@ -109,6 +111,19 @@ pair_busy_low_RUN   = +test=random +seed=1
 acc_idle_low_FILE  = sge_owner.sv
 acc_idle_low_EDIT  = s/status_acc_idle <= !(accumulate || pair_busy || loop_busy);/status_acc_idle <= 1'b0;/
 acc_idle_low_CHECK = acc_idle: status_acc_idle low with no accumulate in flight
+
+# The clock controller as released, whose clocks_ready outlasted clock_en by
+# one cycle: the ring run's START on the last edge of the hold meets shut gates
+gate_start_at_hold_end_FILE  = sge_clock_ctrl.sv
+gate_start_at_hold_end_EDIT  = s/assign clocks_ready = clock_en && (/assign clocks_ready = (/
+gate_start_at_hold_end_CHECK = gate: ctrl_start taken
+gate_start_at_hold_end_RUN   = +test=ring +seed=1
+
+# Requests one cycle after the enables rise
+gate_request_early_FILE  = sge_clock_ctrl.sv
+gate_request_early_EDIT  = s/localparam int READY_CYCLES = 4;/localparam int READY_CYCLES = 1;/
+gate_request_early_CHECK = gate: a request taken
+gate_request_early_RUN   = +test=unload +seed=1
 
 MONITOR_CASE_RUN ?= +test=workload
 
