@@ -13,7 +13,7 @@ include tools/routed.mk
 include tools/slice_monitor.mk
 include tools/reports.mk
 
-.PHONY: all model bench ci signoff clean mutant-proofs own-checks views views-check views-check-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
+.PHONY: all model bench ci signoff clean mutant-proofs clock-gate-proof own-checks views views-check views-check-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
   slice-utilization slice-utilization-selftest cell-breakdown cell-breakdown-selftest \
   clock-trunk-report timing-report
 
@@ -31,6 +31,11 @@ bench:
 # Proofs on surviving mutants of the top's draw, each beside a control that must fail
 mutant-proofs:
 	$(PIN_CPUS) bash tests/mutants/run.sh build/mutant_proofs $(FLOW_THREADS)
+
+# No ctrl_start or request meets a shut slice gate, by k-induction over the
+# top's control, beside a control on the released clock controller that must fail
+clock-gate-proof:
+	$(PIN_CPUS) bash tests/proofs/run.sh build/clock_gate_proof $(FLOW_THREADS)
 
 # Top registers facing a slice against that slice's port registers, pair by
 # pair at SS end of life, from the flat timing run; the bad input is the same

@@ -40,7 +40,8 @@ function_lane() {
   step reset_xcheck make xcheck
   step grade_selftest make grade-selftest
   step slice_monitor make slice-monitor-bench slice-monitor-selftest
-  step start_clock_gap make start-clock-gap GAP_CPUS=12-14 GAP_THREADS=3
+  step start_clock_gap make start-clock-gap start-clock-gap-released GAP_CPUS=12-14 GAP_THREADS=3
+  step clock_gate_proof make clock-gate-proof PIN_CPUS="taskset -c 12-14" FLOW_THREADS=3
   step mutant_proofs make mutant-proofs PIN_CPUS="taskset -c 12-14" FLOW_THREADS=3
 }
 

@@ -1,0 +1,22 @@
+// Clock gate cell for the clock gate proof
+
+// The enable latch is open while the clock is low, so the proof runs under
+// multiclock and a gated register sees only the edges that its gate passes.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
