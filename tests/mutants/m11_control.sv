@@ -1,37 +1,40 @@
-// Top control around the request crossbar: loads against groups in flight, and grants for slice 4
-// against the clock enables
+// Top control around the request crossbar: loads against groups in flight, and slice 4's grants
+// and requests against the clock enables
 module m11_control
   import sge_pkg::*;
 (
-  input  logic clk,
-  output logic holds,
-  output logic environment
+  input  logic                        clk,
+  output logic                        environment,
+  output logic                        loads_apart,
+  output logic                        grant_paired,
+  output logic                        clocks_held,
+  output logic                        invariants,
+  output logic [2:0]                  reached,
+  // Free inputs: left open by the wrapper and made free in every step by the script
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        reg_valid,
+  input  logic                        reg_write,
+  input  logic [7:0]                  reg_addr,
+  input  logic [31:0]                 reg_wdata,
+  input  logic                        router_rx_tvalid,
+  input  logic [127:0]                router_rx_tdata,
+  input  logic                        router_rx_tlast,
+  input  logic                        router_tx_tready,
+  input  logic [SGE_SLICES-1:0]       gather_out_valid,
+  input  logic [SGE_SLICES-1:0][63:0] gather_out_data,
+  input  logic [SGE_SLICES-1:0]       req_out_valid,
+  input  logic [SGE_SLICES-1:0][2:0]  req_out_owner,
+  input  logic [SGE_SLICES-1:0][7:0]  req_out_column,
+  input  logic [SGE_SLICES-1:0][15:0] req_out_weight,
+  input  logic [SGE_SLICES-1:0][63:0] req_out_grad,
+  input  logic [SGE_SLICES-1:0]       status_ready,
+  input  logic [SGE_SLICES-1:0]       status_acc_idle,
+  input  logic                        beat_sent,
+  input  logic                        last_beat
 );
 
   localparam int OWNER = 4;
-
-  // Free inputs: left undriven here and made free in every cycle by the scripts
-  logic                        rst_n;
-  logic                        scan_en;
-  logic                        reg_valid;
-  logic                        reg_write;
-  logic [7:0]                  reg_addr;
-  logic [31:0]                 reg_wdata;
-  logic                        router_rx_tvalid;
-  logic [127:0]                router_rx_tdata;
-  logic                        router_rx_tlast;
-  logic                        router_tx_tready;
-  logic [SGE_SLICES-1:0]       gather_out_valid;
-  logic [SGE_SLICES-1:0][63:0] gather_out_data;
-  logic [SGE_SLICES-1:0]       req_out_valid;
-  logic [SGE_SLICES-1:0][2:0]  req_out_owner;
-  logic [SGE_SLICES-1:0][7:0]  req_out_column;
-  logic [SGE_SLICES-1:0][15:0] req_out_weight;
-  logic [SGE_SLICES-1:0][63:0] req_out_grad;
-  logic [SGE_SLICES-1:0]       status_ready;
-  logic [SGE_SLICES-1:0]       status_acc_idle;
-  logic                        beat_sent;
-  logic                        last_beat;
 
   logic                        core_rst;
   logic [SGE_SLICES-1:0]       slice_rst_n;
@@ -43,7 +46,6 @@ module m11_control
   logic                        xbar_clk;
   logic                        gather_clk;
   logic                        wgrad_clk;
-  logic [31:0]                 reg_rdata;
   logic                        stall;
   logic                        start;
   logic [10:0]                 entries;
@@ -53,10 +55,6 @@ module m11_control
   logic                        ctrl_drain;
   logic [10:0]                 ctrl_entries;
   logic [6:0]                  ctrl_rows;
-  logic                        router_rx_tready;
-  logic                        router_tx_tvalid;
-  logic [127:0]                router_tx_tdata;
-  logic                        router_tx_tlast;
   logic                        load_valid;
   logic [2:0]                  load_slice;
   logic [1:0]                  load_op;
@@ -70,8 +68,6 @@ module m11_control
   logic [SGE_SLICES-1:0][63:0] req_in_data;
   logic [SGE_SLICES-1:0]       grant_valid;
   logic [SGE_SLICES-1:0][3:0]  grant_source;
-  logic [SGE_SLICES-1:0]       gather_in_valid;
-  logic [SGE_SLICES-1:0][63:0] gather_in_data;
   logic                        unload_valid;
   logic [63:0]                 unload_data;
 
@@ -102,7 +98,7 @@ module m11_control
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
-    .reg_rdata(reg_rdata),
+    .reg_rdata(),
     .layer_active(layer_active),
     .layer_end(layer_end),
     .link_busy(link_busy),
@@ -140,13 +136,13 @@ module m11_control
     .clk(clk),
     .rst(core_rst),
     .router_rx_tvalid(router_rx_tvalid),
-    .router_rx_tready(router_rx_tready),
+    .router_rx_tready(),
     .router_rx_tdata(router_rx_tdata),
     .router_rx_tlast(router_rx_tlast),
-    .router_tx_tvalid(router_tx_tvalid),
+    .router_tx_tvalid(),
     .router_tx_tready(router_tx_tready),
-    .router_tx_tdata(router_tx_tdata),
-    .router_tx_tlast(router_tx_tlast),
+    .router_tx_tdata(),
+    .router_tx_tlast(),
     .layer_active(layer_active),
     .clocks_ready(clocks_ready),
     .link_busy(link_busy),
@@ -184,7 +180,8 @@ module m11_control
     .grant_source(grant_source)
   );
 
-  // Unload returns come back through the gather crossbar, from owners whose valids are free
+  // Unload returns come back through the gather crossbar from owners whose valids are free, so a
+  // return can be lost but never made up.
   sge_gather_xbar u_gather_xbar (
     .clk(gather_clk),
     .rst(core_rst),
@@ -192,34 +189,222 @@ module m11_control
     .grant_source(grant_source),
     .gather_out_valid(gather_out_valid),
     .gather_out_data(gather_out_data),
-    .gather_in_valid(gather_in_valid),
-    .gather_in_data(gather_in_data),
+    .gather_in_valid(),
+    .gather_in_data(),
     .unload_valid(unload_valid),
     .unload_data(unload_data)
   );
 
-  // core clock edges since the start, saturating at 4
+  // Power-up and reset history
   logic [2:0] edges = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (edges != 3'd4) begin
       edges <= edges + 1'b1;
     end
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
   end
 
-  // loads only while no group is in flight
-  logic loads_apart;
-  // a grant for slice 4 comes with its accumulate or unload
-  logic grant_paired;
-  // a request for slice 4 leaves the clocks on for at least eight more edges
-  logic clocks_held;
+  assign environment = (edges >= 3'd3) || !rst_n;
 
-  assign loads_apart = !load_valid || (!u_req_xbar.head_present && (u_req_xbar.issue_delay == '0));
-  assign grant_paired = !grant_valid[OWNER] || (req_in_valid[OWNER] && ((req_in_op[OWNER] == OP_ACCUMULATE) || (req_in_op[OWNER] == OP_UNLOAD)));
-  assign clocks_held = !(grant_valid[OWNER] || req_in_valid[OWNER])
+  // The three properties, in the form that m11_gather takes as given, from the fourth edge on
+  assign loads_apart = (edges != 3'd4)
+                    || !load_valid || (!u_req_xbar.head_present && (u_req_xbar.issue_delay == '0));
+  assign grant_paired = (edges != 3'd4)
+                     || !grant_valid[OWNER]
+                     || (req_in_valid[OWNER] && ((req_in_op[OWNER] == OP_ACCUMULATE) || (req_in_op[OWNER] == OP_UNLOAD)));
+  assign clocks_held = (edges != 3'd4)
+                    || !(grant_valid[OWNER] || req_in_valid[OWNER])
                     || (clock_en && clocks_ready && (u_clock.hold_count == 4'd8));
 
-  assign environment = (edges >= 3'd3) || !rst_n;
-  assign holds = (edges != 3'd4) || (loads_apart && grant_paired && clocks_held);
+  // Requests and grants for slice 4 of every kind, for the cover run
+  assign reached = {3{edges == 3'd4}}
+                 & {grant_valid[OWNER] && (req_in_op[OWNER] == OP_ACCUMULATE),
+                    grant_valid[OWNER] && (req_in_op[OWNER] == OP_UNLOAD),
+                    req_in_valid[OWNER] && (req_in_op[OWNER] == OP_LOAD)};
+
+  // Invariants of the clock gate proof, less the term of its slice control unit
+
+  // clock_en at the last four edges, newest in bit 0
+  logic [3:0] enable_history = '0;
+
+  always_ff @(posedge clk) begin
+    enable_history <= {enable_history[2:0], clock_en};
+  end
+
+  // Layer state
+  // State codes follow the order of sge_issue_ctrl's state_t.
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_PRIME = 3'd2;
+  localparam logic [2:0] STATE_ISSUE = 3'd3;
+  localparam logic [2:0] STATE_FINISH = 3'd4;
+
+  logic       running;
+  logic [4:0] groups_pending;
+  logic       clocks_settled;
+
+  assign running = (u_issue.state == STATE_PRIME)
+                || (u_issue.state == STATE_ISSUE)
+                || (u_issue.state == STATE_FINISH);
+
+  assign groups_pending = 5'(ctrl_issue_en)
+                        + 5'(u_req_xbar.issue_delay[0])
+                        + 5'(u_req_xbar.issue_delay[1])
+                        + 5'(u_req_xbar.issue_delay[2])
+                        + 5'(u_req_xbar.issue_delay[3])
+                        + 5'(u_req_xbar.u_queue.count);
+
+  assign clocks_settled = clock_en && (u_clock.on_count == 3'd4);
+
+  // Link state codes follow sge_router_link's state_t
+  localparam logic [1:0] LINK_IDLE = 2'd0;
+  localparam logic [1:0] LINK_LOAD = 2'd1;
+  localparam logic [1:0] LINK_UNLOAD = 2'd2;
+
+  // Unload requests still to come back: the link's input stage, the request
+  // crossbar's output stage, the three grant delays and the return register
+  localparam logic [3:0] LOAD_SOURCE = 4'd8;
+
+  logic [SGE_SLICES-1:0] unload_granted;
+  logic [2:0][SGE_SLICES-1:0] unload_selected;
+  logic [3:0] unloads_in_flight;
+
+  always_comb begin
+    for (int owner = 0; owner < SGE_SLICES; owner++) begin
+      unload_granted[owner] = grant_valid[owner] && (grant_source[owner] == LOAD_SOURCE);
+      for (int stage = 0; stage < 3; stage++) begin
+        unload_selected[stage][owner] = u_gather_xbar.select_valid[stage][owner]
+                                     && (u_gather_xbar.select_source[stage][owner] == LOAD_SOURCE);
+      end
+    end
+  end
+
+  assign unloads_in_flight = 4'(load_valid && (load_op == OP_UNLOAD))
+                           + 4'(|unload_granted)
+                           + 4'(|unload_selected[0])
+                           + 4'(|unload_selected[1])
+                           + 4'(|unload_selected[2])
+                           + 4'(unload_valid);
+
+  // Half rows still to request and to return, and rows between them
+  logic signed [13:0] halves_to_request;
+  logic signed [13:0] halves_to_return;
+  logic signed [13:0] rows_out;
+
+  assign halves_to_request = 14'(2 * u_link.u_unload.rows_to_issue) - 14'(u_link.u_unload.issue_half);
+  assign halves_to_return = 14'(2 * u_link.u_unload.rows_to_return) - 14'(u_link.u_unload.return_half);
+  assign rows_out = 14'(u_link.u_unload.rows_to_return) - 14'(u_link.u_unload.rows_to_issue)
+                  + 14'(u_link.u_unload.issue_half);
+
+  // Unload queue slots in use, counted from the read slot
+  logic [2:0] read_index;
+  logic [2:0] slot_used;
+  logic [2:0] slot_newest;
+
+  assign read_index = u_link.u_unload.read_select[0] ? 3'd0
+                    : u_link.u_unload.read_select[1] ? 3'd1 : 3'd2;
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_used[slot] = 2'((slot + 3 - read_index) % 3) < u_link.u_unload.queued;
+      slot_newest[slot] = 2'((slot + 3 - read_index) % 3) == u_link.u_unload.queued - 2'd1;
+    end
+  end
+
+  logic [2:0] rotated_read;
+
+  always_comb begin
+    case (u_link.u_unload.queued)
+      2'd0: rotated_read = u_link.u_unload.read_select;
+      2'd1: rotated_read = {u_link.u_unload.read_select[1:0], u_link.u_unload.read_select[2]};
+      2'd2: rotated_read = {u_link.u_unload.read_select[0], u_link.u_unload.read_select[2:1]};
+      default: rotated_read = u_link.u_unload.read_select;
+    endcase
+  end
+
+  logic queue_lasts_ok;
+
+  always_comb begin
+    queue_lasts_ok = 1'b1;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (slot_used[slot] && u_link.u_unload.queue_last[slot]
+          && ((u_link.u_unload.rows_to_return != '0) || !slot_newest[slot])) begin
+        queue_lasts_ok = 1'b0;
+      end
+    end
+  end
+
+  // Invariants that carry the induction, one term a bit
+  logic [5:0]  clock_terms;
+  logic [19:0] layer_terms;
+  logic [15:0] link_terms;
+
+  assign clock_terms = {
+    clock_en || (u_clock.hold_count == '0),
+    u_clock.on_count <= 3'd4,
+    (u_clock.on_count < 3'd1) || enable_history[0],
+    (u_clock.on_count < 3'd2) || (&enable_history[1:0]),
+    (u_clock.on_count < 3'd3) || (&enable_history[2:0]),
+    (u_clock.on_count < 3'd4) || (&enable_history[3:0])
+  };
+
+  assign layer_terms = {
+    !running || clocks_settled,
+    !ctrl_start || (u_issue.state == STATE_PRIME),
+    !ctrl_issue_en || (u_issue.state == STATE_ISSUE) || (u_issue.state == STATE_FINISH),
+    !ctrl_drain || (u_issue.state == STATE_FINISH) && !u_issue.drain_seen && (u_issue.groups_left == '0),
+    u_req_xbar.u_queue.count <= 4'd8,
+    5'(u_issue.groups_in_flight) == groups_pending,
+    u_issue.groups_in_flight <= 4'd8,
+    !layer_active || (ctrl_entries != '0) && (ctrl_entries <= 11'd1024),
+    !running || (u_issue.slots_left <= ctrl_entries),
+    !running || !u_issue.drain_seen || (u_issue.state == STATE_FINISH) && !ctrl_drain,
+    !running || (u_issue.groups_left <= ctrl_entries),
+    (u_issue.state != STATE_PRIME) || (groups_pending == '0) && (u_issue.slots_left == ctrl_entries),
+    (u_issue.state != STATE_ISSUE) || (u_issue.slots_left != '0),
+    !running || (u_issue.groups_left == u_issue.slots_left + 11'(groups_pending)),
+    running || (groups_pending == '0),
+    (u_issue.state != STATE_FINISH) || (u_issue.slots_left == '0),
+    !u_issue.drain_seen || !running || (u_issue.groups_left == '0),
+    !(|req_in_valid) || clocks_settled,
+    !(|grant_valid) || clocks_settled,
+    !layer_active || (u_link.state == LINK_IDLE)
+  };
+
+  // The last four terms are added here. A load in the link's output stage comes while the link
+  // still runs its command, so no layer runs, and a request or grant in the crossbar's output
+  // registers comes one edge after a demand, so the hold count is still full.
+  assign link_terms = {
+    (u_link.state == LINK_IDLE) || clock_en,
+    !load_valid || clocks_settled && (u_clock.hold_count == 4'd8),
+    !u_link.u_load.high_pending || (u_link.state == LINK_LOAD) && clocks_settled,
+    !u_link.u_unload.issue_half || clocks_settled && (u_link.u_unload.rows_to_issue != '0),
+    (u_link.state == LINK_UNLOAD)
+      || (u_link.u_unload.rows_to_issue == '0) && !u_link.u_unload.issue_half
+         && (u_link.u_unload.rows_to_return == '0) && !u_link.u_unload.return_half
+         && (unloads_in_flight == '0) && (u_link.u_unload.reserved == '0)
+         && (u_link.u_unload.queued == '0) && !u_link.u_unload.tx_full,
+    halves_to_return - halves_to_request >= $signed(14'(unloads_in_flight)),
+    u_link.u_unload.reserved <= 3'd4,
+    14'(u_link.u_unload.reserved) == 14'(u_link.u_unload.queued) + 14'(u_link.u_unload.tx_full) + rows_out,
+    (u_link.u_unload.read_select == 3'b001) || (u_link.u_unload.read_select == 3'b010)
+      || (u_link.u_unload.read_select == 3'b100),
+    u_link.u_unload.write_select == rotated_read,
+    queue_lasts_ok,
+    !(u_link.u_unload.tx_full && u_link.u_unload.tx_tlast)
+      || (u_link.u_unload.rows_to_return == '0) && (u_link.u_unload.queued == '0),
+    !load_valid || (u_link.state == LINK_LOAD) || (u_link.state == LINK_UNLOAD),
+    !load_valid || (u_issue.state == STATE_IDLE),
+    !(|req_in_valid) || (u_clock.hold_count == 4'd8),
+    !(|grant_valid) || (u_clock.hold_count == 4'd8)
+  };
+
+  assign invariants = ((edges != 3'd1) || u_reset.u_sync.meta)
+                   && ((edges != 3'd2) || core_rst)
+                   && ((edges < 3'd3) || reset_seen)
+                   && (!reset_seen || (&clock_terms) && (&layer_terms) && (&link_terms));
 
 endmodule
