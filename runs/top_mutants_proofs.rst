@@ -29,20 +29,21 @@ No.    Survivor                      Harness           Verdict     Control fails
 4      slice 2's ``status_ready``    ``m4_closed``     proved      step 29
        before its row queue is
        primed
-5      slice 2's pair busy stuck     ``m5_owner``,     not proved  step 15, step 53
-       at 0                          ``m5_issue``
+5      slice 2's pair busy stuck     ``m5_owner``,     not proved  step 15, step 53;
+       at 0                          ``m5_issue``,                 steps 45 and 51
+                                     ``m5_leave``                  (``m5_leave``)
 11     slice 4's                     ``m11_gather``,   proved      step 27; steps 23,
        ``gather_out_valid`` held     ``m11_control``               23 and 35
        high outside reset
 =====  ============================  ================  ==========  =====================
 
-Times are from one ``make mutant-proofs`` run on three cores (5 min 9 s in
-all, at commit 4733838 with the survivor 4 and 11 harnesses added, on a
-machine also running a layout). ``m11_gather`` took 4 min 12 s and its
-control 5 min 18 s in a run of their own on one core each, the
-``m11_control`` cover took about 3 minutes, and every other job under a
-minute. The run passes only when every job gives its expected verdict, and a
-job without a verdict (error or time-out) fails it.
+Times are from one ``make mutant-proofs`` run on three cores (9 min 4 s in
+all, at commit f164c31 with the harnesses of survivors 4, 5 and 11 added, on a
+machine also running a release sign-off). ``m11_gather`` took 4 min 12 s and
+its control 5 min 18 s in a run of their own on one core each, the
+``m5_leave`` cover 394 s, the ``m11_control`` cover 213 s, and every other
+job under a minute. The run passes only when every job gives its expected
+verdict, and a job without a verdict (error or time-out) fails it.
 
 Mutant 0
 --------
@@ -432,15 +433,52 @@ latch-based gate model and every clock edge modelled (``m5_run.sh``, in
   one edge earlier, fails in the base case at step 53.
 
 ``m5_issue`` assumes that a layer's last beat moves no earlier than five
-edges after the edge that raises ``ctrl_drain``, and this is not proved.
-The bench saw it at eight edges or more (``runs/top_mutants_catch.rst``). A
-bounded check of the whole top without its ring node (``m5_beat``, eight
+edges after the edge that raises ``ctrl_drain``, and this is still not
+proved. The bench saw it at eight edges or more (``runs/top_mutants_catch.rst``),
+and a bounded check of the whole top without its ring node (``m5_beat``, eight
 real slices, both crossbars and the weight-gradient link, not in the run)
-found no violation up to step 67 before it was stopped at 24 minutes, which
-covers only the shortest layers; its control (no last beat while a layer
-runs) fails at step 67. A proof would need the whole gradient path of every
-slice with counting invariants across its queues. Survivor 5 is therefore
-masked under one unproved assumption, not proved.
+found no violation up to step 67 before it was stopped at 24 minutes.
+
+A bound on the drain after the last issue cannot give the assumption,
+because eight queued groups that each send every source to one owner hold the
+drain back by tens of edges while a null slot's gradient reaches the beat 13
+edges after its issue. The argument runs over the groups instead. Number them
+in issue order, let group g leave the request crossbar in cycle L(g) and slice
+s's slot g enter the lanes in cycle x(g, s). Then some slice has x(g, s) of at
+least L(g) - 1. If group g takes a grant in L(g), that slot's row returns five
+crossbar edges later. If it takes none, it came from the input stage into an
+empty queue four edges after its issue, and every slot enters the lanes at
+least three edges after the issue, or it follows the group ahead by one edge,
+and slots enter the lanes in order, one a cycle. A gradient needs ten more
+edges to the beat, so the last beat would come at least nine edges after the
+cycle that raises the drain, against the six that ``m5_issue`` needs.
+
+``m5_leave`` proves two steps of this on the real reset and clock control,
+register block, issue control, router link and both crossbars, with every
+input a free port (``last_beat`` and ``scan_en`` among them). A group leaves
+without a grant only from the input stage into an empty queue or on the edge
+after the group ahead left (``leave_order``), and a requester's
+``gather_in_valid`` comes only on the fifth crossbar edge after a grant of that
+source (``return_order``). k-induction proves both at depth 24 steps in about
+30 s. The controls drop the queue case and ask for the row one edge early,
+and they fail from reset at steps 45 and 51. The cover run reaches a leave
+with a grant (step 41), a quiet leave from the input stage (step 41), a quiet
+leave of the last group from the queue (step 45) and a returned row (step 51),
+all inside a layer, in about 6 minutes. ``make mutant-proofs`` runs all four
+jobs as lemmas; they give no verdict on survivor 5.
+
+Not proved for mutant 5:
+
+- The slice side: a slot enters the lanes no earlier than three edges after
+  its issue, in order and one a cycle, and a nonzero slot only with a return
+  that belongs to its own grant.
+- The gradient path: the landing queues, lanes and buffers are empty when a
+  layer starts, and each slice sends exactly one gradient for each slot, so
+  the layer's last beat takes every slice's last gradient.
+- The induction over groups is argued from the RTL, not checked, and the
+  crossbar edges are taken as ``clk`` cycles during a layer.
+
+Survivor 5 is therefore masked under one unproved assumption, not proved.
 
 Found on the way
 ----------------

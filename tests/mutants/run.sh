@@ -61,6 +61,12 @@ if [ "$(diff rtl/sge_replay.sv "$out/src/sge_replay_m4.sv" | grep -c '^>')" != 2
 fi
 sed -e "s#@ROOT@#$PWD#g" -e "s#@SRC@#$PWD/$out/src#g" tests/mutants/m4_closed.sby > "$out/m4_closed.sby"
 
+# Survivor 5, leave and return order: m5_leave must prove by k-induction, each control must fail
+# on its own property from reset, and all four covers must be reached. A job without a verdict
+# (error or time-out) is NOT RUN, which fails the run as well.
+sed -e "s#@ROOT@#$PWD#g" -e "s#@DEPTH@#24#" -e "s#@CONTROL_DEPTH@#60#" -e "s#@COVER_DEPTH@#60#" \
+  tests/mutants/m5_leave.sby > "$out/m5_leave.sby"
+
 # Combinational miter: SAT on the flattened pair of adders
 miter() {
   local name=$1 align=$2 expected=$3 result
@@ -192,6 +198,45 @@ survivor_4_verdict() {
   fi
 }
 
+m5_leave() {
+  local task=$1 log="$out/m5_leave_$1.log" begin seconds verdict reached property
+  begin=$(date +%s)
+  timeout 1200 sby -f -d "$out/m5_leave_$task" "$out/m5_leave.sby" "$task" > "$log" 2>&1
+  seconds=$(( $(date +%s) - begin ))
+  case $task in
+    prove)
+      if grep -q "DONE (PASS, rc=0)" "$log" && grep -q "successful proof by k-induction" "$log"; then
+        verdict="PASS m5_leave prove: proved by k-induction"
+      elif grep -q "DONE (" "$log"; then
+        verdict="FAIL m5_leave prove: $(grep -o 'DONE ([A-Z]*' "$log" | cut -c7-), expected proved"
+      else
+        verdict="NOT RUN m5_leave prove: no verdict (error or time-out)"
+      fi
+      ;;
+    control_leave | control_return)
+      [ "$task" = control_leave ] && property=fresh_check || property=early_check
+      if grep -q "DONE (FAIL, rc=2)" "$log" && grep -q "failed assertion m5_leave_top.$property .* step [0-9]" "$log"; then
+        verdict="PASS m5_leave $task: failed as expected, $property from reset at $(grep -o "$property at .* step [0-9]*" "$log" | grep -o 'step [0-9]*')"
+      elif grep -q "DONE (" "$log"; then
+        verdict="FAIL m5_leave $task: $property not refuted, expected failed"
+      else
+        verdict="NOT RUN m5_leave $task: no verdict (error or time-out)"
+      fi
+      ;;
+    cover)
+      reached=$(grep -c "reached cover statement" "$out/m5_leave_cover/PASS" 2> /dev/null)
+      if grep -q "DONE (PASS, rc=0)" "$log" && [ "$reached" = 4 ]; then
+        verdict="PASS m5_leave cover: 4 of 4 reached"
+      elif grep -q "DONE (" "$log"; then
+        verdict="FAIL m5_leave cover: ${reached:-0} of 4 reached"
+      else
+        verdict="NOT RUN m5_leave cover: no verdict (error or time-out)"
+      fi
+      ;;
+  esac
+  echo "$verdict, $seconds s, see $log" > "$out/results/m5_leave_$task"
+}
+
 report() {
   if [ "$2" = "$3" ]; then
     echo "PASS $1: $2 as expected" > "$out/results/${1// /_}"
@@ -207,12 +252,14 @@ run() {
   "$@" &
 }
 
+# The longest jobs first
+run harness m11_gather prove proved
+run harness m11_gather control failed
+run m5_leave cover
 run miter miter_m0 align_m0.sv proved
 run miter miter_control align_control.sv failed
 run harness m1_pair prove proved
 run harness m1_pair control failed
-run harness m11_gather prove proved
-run harness m11_gather control failed
 run survivor_11 m11_control prove proved
 run survivor_11 m11_control control_grant failed
 run survivor_11 m11_control control_clock failed
@@ -226,6 +273,10 @@ run survivor_4 control
 run survivor_4 cover
 run harness m4_lockstep prove proved
 run harness m4_lockstep control failed
+
+run m5_leave prove
+run m5_leave control_leave
+run m5_leave control_return
 
 # Survivor 5: slice 2's owner and the top's issue side, in their own script
 survivor_5() {
