@@ -14,13 +14,16 @@ import sys
 from collections import defaultdict
 
 # Outputs that carry the clock on through a cell of the tree
-CLOCK_OUTPUTS = {"BUF": "Y", "INV": "Y", "ICG": "GCLK"}
+CLOCK_OUTPUTS = {"BUF": "Y", "INV": "Y", "CKINV": "Y", "ICG": "GCLK"}
 
 # Clock pins that end the tree
 REGISTER_PREFIXES = ("DFF", "SDF", "DHL", "DLL")
 MACRO_PREFIXES = ("fakeram", "fakeregfile")
 
 ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+# Library cells, as against hardened blocks, whose clock pins end the tree
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[RLS]$")
 
 
 class DefError(Exception):
@@ -169,12 +172,18 @@ def clock_tree(components, pins, nets, clock_port):
             if master is None:
                 raise DefError(f"net {net_name} names unknown component {instance}")
             kind = family(master)
-            if kind and pin != CLOCK_OUTPUTS[kind]:
-                output = net_of_pin.get((instance, CLOCK_OUTPUTS[kind]))
-                if output:
-                    pending.append(output)
+            if kind:
+                if pin != CLOCK_OUTPUTS[kind]:
+                    output = net_of_pin.get((instance, CLOCK_OUTPUTS[kind]))
+                    if output:
+                        pending.append(output)
             elif master.startswith(REGISTER_PREFIXES) or master.startswith(MACRO_PREFIXES):
                 leaf = True
+            elif STANDARD_CELL.search(master):
+                # A library cell that neither carries the clock on nor ends
+                # it would cut the walk short and hide the nets behind it.
+                raise DefError(f"clock net {net_name} reaches {instance} ({master}), "
+                               "which is neither a tree cell nor a clock end")
         tree[net_name] = "leaf" if leaf else "trunk"
     return tree
 

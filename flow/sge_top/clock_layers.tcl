@@ -23,7 +23,7 @@ foreach port {clk ring_clk} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
         set output [[[$iterm getInst] findITerm Y] getNet]
       } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         set output [[[$iterm getInst] findITerm GCLK] getNet]
