@@ -1,6 +1,133 @@
 Release runs
 ============
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 carries one change of function: ``sge_clock_ctrl`` reports its
+clocks ready only while ``clock_en`` is up (commit 40f9538), because a
+``START`` taken on the edge at which the clock hold ran out hung the layer
+(``runs/start_clock_gap.rst``). The change lies in the top alone, so the
+slice was to stay as it was and the top was to be laid out again.
+
+We took the top through its scripted flow from the fixed RTL rather than an
+ECO on the routed database of run T11. ``make signoff`` must rebuild every
+level from the committed files, and an ECO would have needed a patch of the
+RTL, a script on the T11 database and a sign-off configuration of its own,
+while the flow closed the top on the new netlist with positive slack at its
+first run (T14). Synthesis of the fixed RTL came out 246 cells larger
+(30,672 against 30,426), so the new layout is a new placement and tree, not
+a copy of T11 with one gate changed.
+
+The runs that led to the release:
+
+======  ============================================================  ==========================
+Run     What                                                          Outcome
+======  ============================================================  ==========================
+T14     the top from the fixed RTL, flow unchanged                    sign-off setup +15.8 ps,
+                                                                      hold +12.7 ps
+R3      ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of   slice PASS; top stopped
+        commit 4733838 (layouts S5 and T14)                           after electrical failed
+T15     port buffers made before global placement, dont_touch to      slew on ``wgrad_tlast``
+        the end                                                       0.159 ns (at most 0.1)
+T16     port buffers dont_touch through global placement only         electrical passes, setup
+        (commit f164c31)                                              +11.2 ps, hold +12.9 ps
+R4      ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of   slice PASS; top FAIL
+        commit f164c31 (layouts S5 and T16)                           (mutants)
+T17     clock inverters followed by the trunk layer hook and check    trunks pass, setup +5.7
+        (commit e4bea80)                                              ps, hold +12.9 ps
+======  ============================================================  ==========================
+
+R3 failed the top's ``electrical`` check on one item::
+
+    FAIL  electrical   12 of 13 items passed, 401 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: wgrad_tready
+
+The flow's ``buffer_ports`` had given ``wgrad_tready`` its buffer, and the
+timing-driven global placement, whose repair runs inside it, took it off
+again: the input drives the enables of the weight-gradient registers and lay
+on the worst setup path (``wgrad_tready`` to ``u_wgrad.wgrad_tdata[18]``,
++15.8 ps). T11 had kept its buffer (``input251``). The top now makes its port
+buffers in a hook ahead of global placement and holds them ``dont_touch``
+through it (``flow/sge_top/port_buffers.tcl``). Held to the end (T15), the
+buffer of ``wgrad_tlast`` stayed 144 um from its pin with 0.159 ns of slew,
+so the resize step frees them again (``port_buffers_release.tcl``). R3 was
+stopped after this failure, before its own checks.
+
+R4 is the first complete release run of the new top::
+
+    SIGNOFF PASS sge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  electrical   13 of 13 items passed, 337 s
+    PASS  slack        36 of 36 items passed, 342 s
+    PASS  gatesim      24 of 24 items passed, 593 s
+    FAIL  mutants      1 of 2 items passed, 961 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  lvs          7 of 7 items passed, 1230 s
+    PASS  ir           2 of 2 items passed, 1354 s
+    PASS  drc          3 of 3 items passed, 3056 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sge_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+It ran from 00:38 to 02:05 (87 minutes, ``FLOW_THREADS=4``). The top's
+setup slack is +11.2 ps at SS end of life and its hold +12.9 ps at FF, the
+drop 0.88% (VDD) and 0.75% (VSS), coverage 99.9% of lines and 99.8% of
+branches. The mutant draw is the one of release 1.0.1 with the same five
+survivors, and it fails the release bars as before. ``record`` passed, so
+every main figure lies within 2% of ``runs/signoff.csv`` and the file was
+not written again. The own checks that followed all passed but the port
+register match (38.8 ps, listed): flat setup +8.8 ps and hold +2.1 ps at end
+of life, idle power 0.98%, the summed drop 1.42%, scan shift through every
+chain, cell mix, the cell breakdown, the feed points, and the trunk layers.
+
+The trunk layer check passed on R4 only because it stopped early. T16's tree
+holds one clock inverter (``CKINVDCx16``, ``clkbuf_2_0_0_clk``) at its second
+level, a cell that neither the check nor the top's routing hook followed, so
+the hook kept 4 nets to M6 and M7 instead of about 277 and the check looked
+at 2. Both now follow clock inverters, and the check fails on any library cell
+on a clock net that neither carries the clock on nor ends it. Read so, R4's
+layout has 49 of 275 trunk nets off M6 and M7 for ``clk``; T11's layout and
+the slice read as before (152 and 16 nets, all on their layers). T17 is T16
+with the hook following the inverters: 277 nets kept, the check passes on
+161 (``clk``) and 2 (``ring_clk``), and the sign-off's slack and electrical
+checks pass with setup +5.7 ps (``router_rx_tdata[77]`` to
+``u_link.u_load.high_word[13]``) and hold +12.9 ps.
+
+The slice is the same in every file as in release 1.0.1. The checksums
+(SHA-256, first 16 digits; GDS with its time stamps zeroed by
+``scripts/gds_digest.py``) of the 1.0.1 release build and of R4's build, and
+of the slice's hand-off views made from each by ``make views-slice``, are
+equal:
+
+==================================================  ================
+File                                                Both builds
+==================================================  ================
+``build/synth/sge_slice.v``                         4b5f17cd11a3d9ae
+``6_final.v``                                       56574be6f3358f05
+``build/slice/final.def``                           cf1bd71f781c0d9b
+``build/slice/final.gds`` (digest)                  360b5d53b8c892a2
+``sge_slice.lef``                                   db08bd04ec03eacf
+``sge_slice_slow.lib`` (abstract)                   45a979c3f08a25b6
+``sge_slice_typical.lib`` (abstract)                d666b3824ee78c60
+``sge_slice_fast.lib`` (abstract and views)         c15f9a134af9130a
+views ``sge_slice.v``                               f29729b77bc9b0e0
+views ``sge_slice_pg.v``                            c8a943fa7437cb30
+views ``sge_slice_slow.lib``                        8c1fc702d6ad0cc5
+views ``sge_slice_typical.lib``                     13c3ea0449e78bbd
+views ``sge_slice_func.sdc``                        dc62d9a29f167cab
+views ``sge_slice_shift.sdc``                       1efdb261cd8362ad
+views ``sge_slice_slow.spef``                       580aac9b44e94e6c
+views ``sge_slice.gds`` (digest)                    360b5d53b8c892a2
+==================================================  ================
+
+The GDS files differ byte for byte only in their time stamps. The digest
+script was seen to give another value for a copy with one coordinate byte
+flipped, and to fail on a copy cut short.
+
+R5, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
+a07e6d5 (layouts S5 and T17), had not finished at this commit.
+
+
 Release 1.0.1 (run R2)
 ----------------------
 

@@ -237,6 +237,76 @@ that decided something follow the table.
      - 0
      - 0
      - 9,344 (59,728 cells)
+   * - T14
+     - 40f9538
+     - top
+     - GDS from the fixed clock controller, scripted flow unchanged
+     - +15.8 (sign-off slack; +7.8 routed gate)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 9,390 (60,330 cells)
+   * - R3
+     - 4733838 (clean clone)
+     - slice, top
+     - ``make signoff SIGNOFF_ARGS=--release``, layouts as S5 and T14: slice SIGNOFF PASS; top stopped after electrical failed (``wgrad_tready`` without a port buffer)
+     - +15.8 (top)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+   * - T15
+     - (trial after 4733838, not committed)
+     - top
+     - GDS, port buffers dont_touch from global placement to the end
+     - +14.3 (sign-off slack; +6.2 routed gate)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 
+   * - T16
+     - f164c31
+     - top
+     - GDS, port buffers dont_touch through global placement only
+     - +11.2 (sign-off slack; +4.2 routed gate)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 
+   * - R4
+     - f164c31 (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S5, SIGNOFF PASS
+     - +17.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
+   * - R4
+     - f164c31 (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T16, SIGNOFF FAIL (mutants)
+     - +11.2
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,264 (58,214 cells)
+   * - T17
+     - e4bea80
+     - top
+     - GDS, clock inverters followed by the trunk layer hook
+     - +5.7 (sign-off slack; +2.1 routed gate)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 
 
 Records
 -------
@@ -264,7 +334,8 @@ Records
 - ``deliverable_reports.rst``: the clock trunk, timing, grade and idle power
   reports of the statement of work, on run C1's layouts.
 - ``release.rst``: the release runs of the sign-off command at both levels,
-  for release 1.0 and for release 1.0.1 (run R2).
+  for release 1.0, release 1.0.1 (run R2) and release 1.0.2 (run R3, with
+  the top laid out again as run T14).
 - ``slice_timing_in_place.rst``: the slice's inner paths in flat timing
   against its own sign-off, and the flat runs brought to the sign-off's
   extraction and timer reading.
@@ -273,7 +344,9 @@ Records
 - ``top_mutants_catch.rst``: bench stimulus against survivors 4 and 5.
 - ``top_mutants_proofs.rst``: proofs of the top's surviving mutants.
 - ``start_clock_gap.rst``: a ``START`` on the last edge of the clock hold
-  hangs the layer.
+  hangs the layer, and the sweep of every command across that edge.
+- ``clock_gate_proof.rst``: the proof that no command reaches a slice whose
+  gate is shut.
 - ``closing_signoff.rst``: the closing ``make signoff`` on a clean clone,
   with its own checks (run C1).
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
