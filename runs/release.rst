@@ -36,6 +36,8 @@ R4      ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of   slice PASS
         commit f164c31 (layouts S5 and T16)                           (mutants)
 T17     clock inverters followed by the trunk layer hook and check    trunks pass, setup +5.7
         (commit e4bea80)                                              ps, hold +12.9 ps
+R5      ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of   slice PASS; top FAIL
+        commit a07e6d5 (layouts S5 and T17)                           (mutants); release 1.0.2
 ======  ============================================================  ==========================
 
 R3 failed the top's ``electrical`` check on one item::
@@ -124,8 +126,38 @@ The GDS files differ byte for byte only in their time stamps. The digest
 script was seen to give another value for a copy with one coordinate byte
 flipped, and to fail on a copy cut short.
 
-R5, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit
-a07e6d5 (layouts S5 and T17), had not finished at this commit.
+R5 is the release run of 1.0.2: ``make signoff SIGNOFF_ARGS=--release`` on a
+clean clone of commit a07e6d5, from 02:34 to 04:07 (93 minutes, beside a CI
+run for part of it). The slice came out as in R4 and the top as run T17 (same
+DEF checksum)::
+
+    SIGNOFF PASS sge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  electrical   13 of 13 items passed, 372 s
+    PASS  slack        36 of 36 items passed, 376 s
+    PASS  gatesim      24 of 24 items passed, 664 s
+    FAIL  mutants      1 of 2 items passed, 937 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  lvs          7 of 7 items passed, 1243 s
+    PASS  ir           2 of 2 items passed, 1347 s
+    PASS  drc          3 of 3 items passed, 2924 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sge_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The top's setup slack is +5.7 ps at SS end of life (``router_rx_tdata[77]``
+to ``u_link.u_load.high_word[13]``, a router input against its port budget)
+and its hold +12.9 ps at FF, the drop 0.88% (VDD) and 0.75% (VSS), coverage
+99.9% of lines and 99.8% of branches. ``record`` passed, so
+``runs/signoff.csv`` was not written again. The setup slack has come down
+from +18.7 ps (T11) through +15.8 (T14) and +11.2 (T16) as the new placements
+moved the router link's input registers; each stays positive, and the worst
+path is a port budget path in every one. The own checks that followed all
+passed but the port register match (34.7 ps, listed): flat setup +5.7 ps and
+hold +1.6 ps at SS and +9.0 ps at FF end of life (the weight-gradient
+outputs), insertion 617.1 ps and spread 49.7 ps, idle power 0.98%, the summed
+drop 1.42%, scan shift through every chain, cell mix, the cell breakdown, the
+feed points, and the trunk layers (161 nets for ``clk`` and 2 for
+``ring_clk``, all on M6 and M7). Release 1.0.2 is named at a07e6d5.
 
 
 Release 1.0.1 (run R2)

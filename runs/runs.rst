@@ -307,6 +307,26 @@ that decided something follow the table.
      - 0
      - 0
      - 
+   * - R5
+     - a07e6d5 (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S5, SIGNOFF PASS (release 1.0.2)
+     - +17.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
+   * - R5
+     - a07e6d5 (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T17, SIGNOFF FAIL (mutants) (release 1.0.2)
+     - +5.7
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,277 (58,460 cells)
 
 Records
 -------
