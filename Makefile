@@ -12,10 +12,11 @@ include tools/flat.mk
 include tools/routed.mk
 include tools/slice_monitor.mk
 include tools/reports.mk
+include tools/breakdown.mk
 
 .PHONY: all model bench ci signoff clean mutant-proofs clock-gate-proof own-checks views views-check views-check-selftest port-match port-match-selftest power-sources-check power-sources-selftest \
   slice-utilization slice-utilization-selftest cell-breakdown cell-breakdown-selftest \
-  clock-trunk-report timing-report
+  clock-trunk-report timing-report power-breakdown power-breakdown-selftest power-targets power-targets-selftest
 
 all: slice-final slice-abstract top-final
 
