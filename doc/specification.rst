@@ -276,6 +276,15 @@ Clock enables
   ``ctrl_clock_en`` is high at least four edges before any ``ctrl_start``
   or request on every edge.
 
+Router link data registers
+  The link's wide data registers take a clock edge only when they load. Each
+  half of the three unload queue entries, the ``router_tx`` output register,
+  the load unit's holding register and the load data register of the
+  request crossbar's source 8 sits behind a clock gate, which opens on that
+  register's own load condition or on reset. What these 640 registers hold
+  and when is unchanged; the gates only stop their clock while the link is
+  idle.
+
 Port budgets between the levels
   Every slice port has a register at both ends. The top's side takes 60% of
   the period (571 ps in ``func``) for its clock-to-output, the mismatch between

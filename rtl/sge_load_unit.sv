@@ -6,6 +6,7 @@
 module sge_load_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [1:0]   start_memory,
   input  logic [8:0]   start_address,
@@ -47,6 +48,7 @@ module sge_load_unit (
   logic [2:0]  landing;
 
   logic       beat_taken;
+  logic       high_clk;
   logic [8:0] address_mask;
   logic [8:0] start_mask;
   logic [8:0] next_address;
@@ -95,10 +97,16 @@ module sge_load_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_taken) begin
-      high_word <= beat_data[127:64];
-    end
+  // The holding register is clocked only by the edges that take a beat.
+  sge_clock_gate u_high_gate (
+    .clk(clk),
+    .enable(beat_taken || rst),
+    .test_enable(scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    high_word <= beat_data[127:64];
   end
 
   // beat sequencing

@@ -6,6 +6,7 @@
 module sge_router_link (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         router_rx_tvalid,
   output logic         router_rx_tready,
   input  logic [127:0] router_rx_tdata,
@@ -68,6 +69,7 @@ module sge_router_link (
   logic         load_write_valid;
   logic [10:0]  load_write_address;
   logic [63:0]  load_write_data;
+  logic         data_clk;
   logic         load_done;
   logic         unload_request_valid;
   logic [8:0]   unload_request_address;
@@ -149,6 +151,7 @@ module sge_router_link (
   sge_load_unit u_load (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(start_load),
     .start_memory(header_memory),
     .start_address(header_address),
@@ -167,6 +170,7 @@ module sge_router_link (
   sge_unload_unit u_unload (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start(start_unload),
     .start_column(header_address[7:0]),
     .start_count(header_count),
@@ -201,10 +205,15 @@ module sge_router_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_write_valid) begin
-      load_data <= load_write_data;
-    end
+  sge_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(load_write_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    load_data <= load_write_data;
   end
 
   // request rules

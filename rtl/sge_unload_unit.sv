@@ -5,6 +5,7 @@
 module sge_unload_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [7:0]   start_column,
   input  logic [10:0]  start_count,
@@ -55,6 +56,7 @@ module sge_unload_unit (
   logic         issue_row;
   logic         row_complete;
   logic         tx_load;
+  logic         tx_clk;
   logic         pop;
   logic [127:0] head_data;
   logic         head_last;
@@ -91,15 +93,49 @@ module sge_unload_unit (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      if (unload_valid && write_select[k]) begin
-        if (return_half) begin
-          queue_data[k][127:64] <= unload_data;
-          queue_last[k] <= (rows_to_return == 11'd1);
-        end else begin
-          queue_data[k][63:0] <= unload_data;
-        end
+      if (unload_valid && write_select[k] && return_half) begin
+        queue_last[k] <= (rows_to_return == 11'd1);
       end
     end
+  end
+
+  // Queue entries
+  // Each half of an entry has its own clock gate, so that the 384 queue
+  // registers take no clock edge between unloads.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic        low_enable;
+    logic        high_enable;
+    logic        low_clk;
+    logic        high_clk;
+    logic [63:0] low_half;
+    logic [63:0] high_half;
+
+    assign low_enable = (unload_valid && write_select[entry] && !return_half) || rst;
+    assign high_enable = (unload_valid && write_select[entry] && return_half) || rst;
+
+    sge_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(low_enable),
+      .test_enable(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    sge_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(high_enable),
+      .test_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_half <= unload_data;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_half <= unload_data;
+    end
+
+    assign queue_data[entry] = {high_half, low_half};
   end
 
   // head of the queue
@@ -125,9 +161,17 @@ module sge_unload_unit (
     end else if (tx_load) begin
       tx_tlast <= head_last;
     end
-    if (tx_load) begin
-      tx_tdata <= head_data;
-    end
+  end
+
+  sge_clock_gate u_tx_gate (
+    .clk(clk),
+    .enable(tx_load || rst),
+    .test_enable(scan_en),
+    .gated_clk(tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    tx_tdata <= head_data;
   end
 
   // queue and reservation state

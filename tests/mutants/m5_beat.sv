@@ -136,6 +136,7 @@ module m5_beat
   sge_router_link u_link (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .router_rx_tvalid(router_rx_tvalid),
     .router_rx_tready(),
     .router_rx_tdata(router_rx_tdata),
