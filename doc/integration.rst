@@ -86,6 +86,46 @@ scan                   north,    shift only      beside each slice's far edge
 The budgets are the external delays that the tile may take, counted from the
 mean clock arrival at the block's port registers.
 
+Weight-gradient link
+~~~~~~~~~~~~~~~~~~~~
+
+The weight-update unit's 340 ps, in and out, count from the mean ``clk``
+arrival over the top's own 12,245 registers, each taken midway between its
+early and late arrival with the grade applied. The slices' registers are not
+part of that mean. The constraints name the register nearest it as the
+reference of every link budget, and the sign-off picks that register afresh on
+the routed top.
+
+The minimum output budget is 0 ps, so a weight-update register clocked at the
+mean arrival takes ``wgrad_*`` with whatever hold the block leaves after it.
+On run T17 (release 1.0.2, with the sign-off's extraction of run R5) the
+earliest change on any ``wgrad_*`` pin comes:
+
+===============  ============  ===================  ==============  ====================
+Corner           Mean arrival  Earliest pin change  After the mean  Pin
+===============  ============  ===================  ==============  ====================
+SS, end of life  520.93 ps     567.95 ps            +47.01 ps       ``wgrad_tdata[118]``
+FF, end of life  285.20 ps     313.55 ps            +28.35 ps       ``wgrad_tdata[71]``
+===============  ============  ===================  ==============  ====================
+
+At FF the weight-update unit's capture registers must therefore meet their
+hold within 28.3 ps after the mean arrival, their own clock skew against it
+included. The sign-off reports these pins at +109.0 and +48.3 ps, since its
+timer takes the reference register's early arrival, and flat timing (``make
+flat-timing``, run R5) at +1.6 and +9.0 ps, since it takes the late arrival
+less the clock path shared with the output register. Neither figure is the
+margin over the mean.
+
+Router link inputs
+~~~~~~~~~~~~~~~~~~
+
+The router's 380 ps count from the same mean, and each input must hold from
+the mean arrival on. The inputs of the load unit's holding register
+(``u_link.u_load.high_word``) reach it through chains of hold buffers that
+meet this at FF and cost setup at SS. On run T17 the setup of
+``router_rx_tdata[77]`` is down to 5.7 ps at SS end of life, so the block has
+no setup margin to lend the router beyond its 380 ps.
+
 Power
 -----
 
