@@ -112,6 +112,25 @@ the slices, eight each. The top's DEF sees each slice as one block, so the
 SRAM count in all is the slice's eight times eight, not a count of the merged
 layout.
 
+Release layouts (run R5)
+------------------------
+
+``make cell-breakdown`` on the layouts of run R5 (slice S5, top T17) gives
+these placed cells, with taps, fill and decap left out:
+
+=========  ============  ==========================  ======
+Level      Placed cells  Estimate                    SRAMs
+=========  ============  ==========================  ======
+slice      35,873        36,000                      8
+top        58,460        26,000                      0
+all        345,444       about 314,000               64
+=========  ============  ==========================  ======
+
+The top holds 17,359 logic cells, 12,343 registers, 23,909 repeaters, 4,057
+hold buffers and 792 clock cells. Its registers alone are half of its
+estimate, and the repeaters of its 2,500 crossbar wires take it to 2.2 times
+the estimate, so the whole engine is 10% over.
+
 Slice utilization
 -----------------
 

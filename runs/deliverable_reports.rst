@@ -12,6 +12,24 @@ layouts of run C1 (commit e040d46, identical to S5 and T11),
 write to ``build/reports/``, which is not committed, so the excerpts below are
 copied from those files.
 
+Deliverables and targets
+------------------------
+
+===================================================  ===============================================
+Deliverable (statement of work, section 6)           Make target
+===================================================  ===============================================
+Slice and top databases and GDS                      ``make all``, ``make views`` (ODB, DEF, GDS,
+                                                     LEF, Liberty, netlists, SPEF, SDC)
+Grade set-up script (``constraints/grade.tcl``)      ``make grade-report``, ``make grade-selftest``
+Report of every clock net above the last buffer      ``make clock-trunk-report``
+level on its trunk layers
+Setup and hold, fresh and at end of life             ``make timing-report``
+Sign-off of both levels with the grade applied       ``make signoff``
+Idle-power ratio on the testbench's workload         ``make idle-power``
+===================================================  ===============================================
+
+The integration notes list every view with its file name.
+
 Clock trunks
 ------------
 

@@ -1,6 +1,23 @@
 Release runs
 ============
 
+Each release is named at a commit and judged by the sign-off command under
+the release bars. None of them is signed off, because the top fails the
+mutant draw each time (25 of 30 caught, 26 needed).
+
+=======  ========  =========================  ========  =====  ==============
+Release  Commit    Release run                Layouts   Slice  Top
+=======  ========  =========================  ========  =====  ==============
+1.0.2    a07e6d5   R5, 93 minutes             S5, T17   PASS   FAIL (mutants)
+1.0.1    d010c37   R2                         S5, T11   PASS   FAIL (mutants)
+1.0      8f480c3   runs at commit 2af2162     S5, T11   PASS   FAIL (mutants)
+=======  ========  =========================  ========  =====  ==============
+
+At every release the slice passes on 29 checks and the top on 29 of its 30.
+An earlier run of 1.0.2, R4 on commit f164c31, gave the same verdicts on
+layout T16, whose trunks the check then missed. The commits after a07e6d5
+change only records and documents.
+
 Release 1.0.2
 -------------
 
@@ -158,6 +175,14 @@ outputs), insertion 617.1 ps and spread 49.7 ps, idle power 0.98%, the summed
 drop 1.42%, scan shift through every chain, cell mix, the cell breakdown, the
 feed points, and the trunk layers (161 nets for ``clk`` and 2 for
 ``ring_clk``, all on M6 and M7). Release 1.0.2 is named at a07e6d5.
+
+The flat hold on the weight-gradient outputs (``u_wgrad.wgrad_tdata[118]``
+to its port) stays open. The sign-off reads the top's output hold at +49 ps
+or more, where the flat run finds +1.6 ps at SS and +9.0 ps at FF end of
+life. The flat run counts the port budgets from the mean clock arrival over
+the registers of both levels and the sign-off from the top's own registers,
+which shifts output paths this way. The size of that shift, and why these
+paths lost margin since run T11, were not measured.
 
 
 Release 1.0.1 (run R2)

@@ -354,8 +354,8 @@ Records
 - ``deliverable_reports.rst``: the clock trunk, timing, grade and idle power
   reports of the statement of work, on run C1's layouts.
 - ``release.rst``: the release runs of the sign-off command at both levels,
-  for release 1.0, release 1.0.1 (run R2) and release 1.0.2 (run R3, with
-  the top laid out again as run T14).
+  for release 1.0, release 1.0.1 (run R2) and release 1.0.2 (run R5, with
+  the top laid out again as run T17).
 - ``slice_timing_in_place.rst``: the slice's inner paths in flat timing
   against its own sign-off, and the flat runs brought to the sign-off's
   extraction and timer reading.
@@ -371,5 +371,11 @@ Records
   with its own checks (run C1).
 - ``top_signoff_t9.rst``: the whole sign-off of the top on run T9, and the
   three mutants that the ports do not show.
+- ``history.rst``: the items closed so far, CI's steps and times, and the
+  make targets with what each does.
+- ``power_breakdown.rst``: the standard-cell power of release 1.0.2 by kind,
+  in the idle and full-load windows at TT and SS.
+- ``top_port_paths.rst``: the weight-gradient output hold and the router
+  link's worst input path on run T17 and the earlier top layouts.
 - ``signoff.csv``: the figures that the sign-off command recorded
   (``--record``), which it holds later runs to.

@@ -213,3 +213,19 @@ The copy and the bound were dropped, and the flow balances against the views
 as before.
 The plan's 30 ps and 250 ps stay open in ``signoff/pending`` with the figures
 of the layout that the closing sign-off ran on.
+
+Release layouts
+---------------
+
+On the release layout T17 (run R5), read with the sign-off's extraction of
+both levels, the top's registers and the facing slice port registers are
+matched within 34.7 ps, not 30 ps, and ``clk`` reaches the slice pins at
+about 269 to 280 ps without derate, against the 250 ps budget. The two
+budgets pull against each other as above. The top's tree reaches its own
+registers late, so pairs within 30 ps need late slice pins. The trees rebuilt
+for the fixed RTL moved the worst pair from 50.7 ps (T11) into 31.1 to
+38.8 ps (31.1 ps on T14, 38.8 ps on T16, 34.7 ps on T17) and the pins about
+8 ps later. The balance against the port registers (T10), the skew bound of
+30 ps (T12) and the gate copies with delay buffers ahead of early registers
+(T13) stay out of the design, and both budgets stay open in
+``signoff/pending``.

@@ -1,0 +1,130 @@
+Project history
+===============
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40f9538. It has changed once since the first
+freeze at ce5e2d0, in ``sge_clock_ctrl``, because a failing test showed that
+a ``START`` on the edge at which the clock hold ran out hung the layer
+(``runs/start_clock_gap.rst``). Any later RTL change needs a reason from a
+report, a review or a failing test.
+
+The four-lane variant of ``LANES`` was not built. An assertion holds
+``LANES`` at 8, the count chosen from the first synthesis (29,414 cells a
+slice against the 36,000 estimate).
+
+Closed items
+------------
+
+These items were closed by release 1.0.2, with the record that holds each
+where there is one.
+
+- The specification, the interface and the review table (``doc/``), with the
+  cases of the second reading settled and the cycle relations of the slice
+  ports written down.
+- Protocol models of the request path, the accumulate pipeline and the ring
+  handshake (``make model``). They find no counterexample, and each seeded
+  fault is caught.
+- The whole RTL at full size, eight lanes a slice. The first synthesis gave
+  28,836 cells a slice (4,030 registers) and 30,426 at the top (12,343
+  registers).
+- The testbench of twelve runs, all passing, with 100% of lines and branches
+  covered at the slice. A monitor of the slice port relations is bound to
+  every slice and passes the twelve runs in the simulator.
+- The slice through routing, fill, GDS and views, and its whole sign-off.
+- The top through clock tree, routing, fill and GDS against the slice's
+  views, with no router marker and a clean deck, and the routed netlists of
+  both levels equivalent to the RTL. The top's LVS passes since both levels
+  place one tap master (``runs/top_lvs_taps.rst``).
+- Every clock trunk on its layers at the slice and on the top's runs T11 and
+  T17. A step after detailed routing routes again, with the default spacing,
+  any top trunk that left M6 and M7. The earlier layout T16 missed this
+  (``runs/release.rst``).
+- The top's supply grid, with a static drop of 0.88% at the top and 1.42%
+  summed with the slice, under the specification's memory power
+  (``runs/top_grid.rst``).
+- Flat timing reads what the sign-off reads, that is the sign-off's
+  extraction of both levels and its timer's reading of gates whose inputs
+  carry one signal. The slice's own sign-off therefore bounds its inner paths
+  where the slice stands (setup +17.3 ps against +17.2 ps flat at SS end of
+  life, every other figure equal or wider, ``runs/slice_timing_in_place.rst``).
+- The top's hand-off views read back against the routed top on all 3,040
+  arcs, once the view sessions took gates' inputs one at a time
+  (``runs/top_liberty_readback.rst``).
+- A ``START``, load or unload taken on the edge at which the clock hold runs
+  out now raises the enables again and waits four cycles (specification,
+  *Clock enables*). ``make start-clock-gap`` steps six cases (``START``,
+  load, unload, the end of a layer, ``START`` after ``DONE``, a ring reset)
+  from eight edges before that edge to three after it, and ``make
+  start-clock-gap-released`` sees the sweep fail on the released controller.
+  The ring run ends with a ``START`` that lands on that edge, a gate monitor
+  bound to every slice runs in all twelve bench runs (``make
+  slice-monitor-bench``), and ``make clock-gate-proof`` proves by k-induction
+  that no ``ctrl_start`` or request meets a shut slice gate
+  (``runs/clock_gate_proof.rst``). The sweep, the monitor and the proof pass
+  on the fixed RTL, and each fails on the released controller.
+- The top laid out again from the fixed RTL with the slice untouched. The
+  slice's netlist, GDS (apart from its time stamps), LEF, Liberty and views
+  are those of release 1.0.1 (``runs/release.rst``).
+- Survivors 0, 1, 4 and 11 of the top's mutant draw, proved to change no
+  output of the top (``make mutant-proofs``,
+  ``runs/top_mutants_proofs.rst``).
+- The own checks, each seen to fail on a bad input: flat timing and clock
+  insertion over both levels, the port register match pair by pair, the
+  routed gate, idle power, the summed drop, the sign-off's feed points
+  against the routed straps, the Liberty read-back, four-state reset, scan
+  shift through every chain at both levels, trunk layers, cell mix, routed
+  slice utilization, the cell breakdown, the slice port monitor, and the
+  floorplan and scan targets.
+
+CI
+--
+
+``make ci`` is the test command that ``.ci/run`` calls. It runs the bench,
+coverage and mutants at both levels, takes both levels through routing and
+GDS, and runs the routed gate, early sign-off, floorplan, utilization, trunk
+layers, equivalence, flat timing, the slice port and gate monitors, the
+``START`` sweep, the proofs and the own checks.
+
+At commit ba4a50c, in a clean clone with an empty ``HOME`` on an otherwise
+idle machine, it took 28.9 minutes, with 32 steps passed and 1 listed miss
+(the port register match). At commit d9b2ad0, beside a release run, it
+took 34.8 minutes with the same count. The 28.9 minutes are close to the aim
+of 30, and the two proof steps take about 14 of them in the function lane.
+This stays open.
+
+Make targets
+------------
+
+============================  ===============================================
+Command                       Does
+============================  ===============================================
+``make ci``                   the test command, with the steps listed above
+``make all``                  both levels to GDS, with the slice's views
+``make signoff``              both levels from the committed files, the
+                              sign-off command on the slice and then on the
+                              top, and every own check (``SIGNOFF_ARGS``
+                              passes options such as ``--record``)
+``make own-checks``           every own check, the top's scan shift and the
+                              summed drop included (after the sign-off runs)
+``make views``                both levels' hand-off views in ``build/views/``
+                              (listed in the integration notes)
+``make views-check``          reads the top's Liberty back against the routed
+                              top
+``make clock-trunk-report``   the trunk layer report of both levels
+``make timing-report``        setup and hold, fresh and at end of life, for
+                              both levels and flat
+``make grade-report``         the grade's factors at each corner and grade
+``make idle-power``           the idle-power ratio on the bench's workload
+``make model``                the protocol models (outside CI)
+``make mutant-proofs``        the proofs on the surviving mutants, each
+                              beside a control that must fail
+``make clock-gate-proof``     the proof that no command meets a shut slice
+                              gate, and its control on the released clock
+                              controller
+``make start-clock-gap``      every command on each edge around the end of
+                              the clock hold (``make
+                              start-clock-gap-released`` sees the sweep fail
+                              on the released controller)
+============================  ===============================================
