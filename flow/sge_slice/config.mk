@@ -76,3 +76,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # The router's last markers are mended on the routed database before fill.
 export PRE_FILLCELL_TCL = tools/routed_eco.tcl
+# LVT cells that timing does not need go to their RVT twins on the routed
+# database, since the slice idles with its clock gated and leakage dominates.
+export ROUTED_ECO_STEPS = $(SLICE_FLOW)/leakage_recovery.tcl
+export LEVEL_SDC = $(SLICE_SDC)
