@@ -158,7 +158,7 @@ timing-report: $(SLACK_REPORTS) $(FLAT_LOGS) scripts/timing_table.py
 # Every own check beside sign-off, the top's scan shift and the summed drop
 # included; ir-sum reads the reports that make signoff writes
 own-checks: checks flat-timing port-match idle-power ir-sum slice-utilization cell-breakdown \
-  slice-clock-layers top-clock-layers power-sources-check
+  slice-clock-layers top-clock-layers power-sources-check power-breakdown power-breakdown-selftest power-targets power-targets-selftest
 
 # Everything that CI runs on a landing
 ci:
