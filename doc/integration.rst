@@ -98,23 +98,29 @@ the routed top.
 
 The minimum output budget is 0 ps, so a weight-update register clocked at the
 mean arrival takes ``wgrad_*`` with whatever hold the block leaves after it.
-On run T17 (release 1.0.2, with the sign-off's extraction of run R5) the
-earliest change on any ``wgrad_*`` pin comes:
+On run T21 (release 1.1 layouts, with the sign-off's extraction of runs S7 and
+T21) the earliest change on any ``wgrad_*`` pin comes:
 
 ===============  ============  ===================  ==============  ====================
 Corner           Mean arrival  Earliest pin change  After the mean  Pin
 ===============  ============  ===================  ==============  ====================
-SS, end of life  520.93 ps     567.95 ps            +47.01 ps       ``wgrad_tdata[118]``
-FF, end of life  285.20 ps     313.55 ps            +28.35 ps       ``wgrad_tdata[71]``
+SS, end of life  519.78 ps     645.50 ps            +125.72 ps      ``wgrad_tdata[33]``
+FF, end of life  279.01 ps     352.06 ps            +73.05 ps       ``wgrad_tdata[16]``
 ===============  ============  ===================  ==============  ====================
 
 At FF the weight-update unit's capture registers must therefore meet their
-hold within 28.3 ps after the mean arrival, their own clock skew against it
-included. The sign-off reports these pins at +109.0 and +48.3 ps, since its
-timer takes the reference register's early arrival, and flat timing (``make
-flat-timing``, run R5) at +1.6 and +9.0 ps, since it takes the late arrival
-less the clock path shared with the output register. Neither figure is the
-margin over the mean.
+hold within 73.0 ps after the mean arrival, their own clock skew against it
+included. The sign-off reports these pins at +186.0 and +91.9 ps, since its
+timer takes the reference register's early arrival, and flat timing of both
+levels (runs S7 and T21) at +99.3 and +47.8 ps, since it takes the late
+arrival less the clock path shared with the output register. Neither figure is
+the margin over the mean.
+
+On release 1.0.2 (run T17) the pins changed only 28.3 ps after the mean at FF.
+The difference lies in the layout, not in the clock. On T21 the hold repair
+left 116 of the 290 output pins driven by delay cells, none on T17. The two
+earliest pins above are not among them, but their registers sit 94 and 69 um
+from the east edge, with two repeaters between the port buffer and the pin.
 
 Router link inputs
 ~~~~~~~~~~~~~~~~~~
@@ -122,9 +128,16 @@ Router link inputs
 The router's 380 ps count from the same mean, and each input must hold from
 the mean arrival on. The inputs of the load unit's holding register
 (``u_link.u_load.high_word``) reach it through chains of hold buffers that
-meet this at FF and cost setup at SS. On run T17 the setup of
-``router_rx_tdata[77]`` is down to 5.7 ps at SS end of life, so the block has
-no setup margin to lend the router beyond its 380 ps.
+meet this at FF and cost setup at SS. The register has its own clock gate
+(``u_link.u_load.u_high_gate``), so no enable mux sits in these paths. On run
+T21 (release 1.1 layouts) ``router_rx_tdata[77]``, the worst of them on
+release 1.0.2, passes five hold buffers instead of eight and has +94.0 ps of
+setup at SS end of life (+5.7 ps on run T17) and +42.6 ps of hold at FF.
+
+The worst router input on T21 is ``router_rx_tvalid`` into the enable of the
+link's data gate (``u_link.u_data_gate``), with +18.1 ps of setup at SS end of
+life. The block therefore has about 18 ps of setup to lend the router beyond
+its 380 ps, against 5.7 ps on release 1.0.2.
 
 Power
 -----

@@ -284,3 +284,215 @@ Not settled
   so whether 28.3 ps at FF suffices is not settled.
 - The effect of the clock gate is an estimate from T17. No layout of the new
   RTL was read.
+
+Release 1.1 layouts (run T21)
+-----------------------------
+
+Since T17 the router link's data registers sit behind clock gates (commit
+7e9196c), the load unit's holding register among them, and both levels have a
+threshold recovery stage. We read both port paths again on run T21 with slice
+S7, the layouts of release 1.1, in the same way as above. The sign-off's
+figures come from its database, libraries and extraction of T21, timed again
+in OpenROAD, and agree with the slacks that the sign-off records for the same
+ends (+4.91 ps worst setup, +94.03 ps on ``router_rx_tdata[77]``). The flat
+figures come from a session on the netlists of ``make flat-timing`` for S7 and
+T21 with the sign-off's extraction of both levels.
+
+Weight-gradient output hold on T21
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===============  ===============
+Mean arrival of ``clk`` (T21 and S7)            SS, end of life  FF, end of life
+==============================================  ===============  ===============
+Top's 12,245 registers (sign-off)               519.78 ps        279.01 ps
+Slices' registers (8 x 4,038)                   513.15 ps        284.04 ps
+Both levels, 44,549 registers (flat)            514.96 ps        282.68 ps
+Shift of the flat mean                          -4.76 ps         +3.58 ps
+Shift of the flat mean on T17                   +4.75 ps         +5.47 ps
+==============================================  ===============  ===============
+
+The slices' registers now clock earlier than the top's at SS, so the flat mean
+moves ahead of the top's there. The flat session reads the top's own mean as
+519.72 and 279.10 ps, and the shift is taken within it. The registers nearest
+the means are ``u_req_xbar.u_queue.g_entry[3].value[700]`` (sign-off, SS) and
+``u_slice6/u_owner.u_pair.g_sample[1].u_add.aligned_q[35]`` (flat, SS), and at
+FF ``u_req_xbar.u_queue.g_entry[1].value[344]`` and
+``u_req_xbar.u_queue.g_entry[3].value[11]``, a top register.
+
+The earliest pins are now ``wgrad_tdata[33]`` at SS and ``wgrad_tdata[16]`` at
+FF. Against T17:
+
+=================================================  ==========  ==========  ==========  ==========
+Output hold, earliest pin                          T17, SS     T21, SS     T17, FF     T21, FF
+                                                   ``[118]``   ``[33]``    ``[71]``    ``[16]``
+=================================================  ==========  ==========  ==========  ==========
+Sign-off                                           +108.96 ps  +186.01 ps  +48.34 ps   +91.90 ps
+Layout tool, sign-off's reference register         +1.58 ps    +79.73 ps   +8.19 ps    +52.08 ps
+Flat, reference over both levels                   +1.57 ps    +99.34 ps   +8.99 ps    +47.83 ps
+Earliest change at the pin after the top's mean    +47.01 ps   +125.72 ps  +28.35 ps   +73.05 ps
+=================================================  ==========  ==========  ==========  ==========
+
+On the same reference register the two timers differ by 106.3 ps at SS and
+39.8 ps at FF, against 107.4 and 40.2 ps on T17, so the explanation above
+holds unchanged. At FF the worst flat pin is ``wgrad_tdata[148]`` at +47.78
+ps, 0.05 ps below ``[16]``. At SS the flat reading is 19.6 ps higher against
+the mean over both levels than against the sign-off's register, because the
+slice register nearest that mean arrives late 9.0 ps earlier and earns 10.6 ps
+more shared clock path:
+
+::
+
+    sign-off      451.49 ^ u_req_xbar.u_queue.g_entry[3].value[700]$_DFF_P_/CLK
+                    8.00   clock uncertainty
+                    0.00   clock reconvergence pessimism
+                  459.49   data required time
+                  645.50   data arrival time
+                  186.01   slack (MET)
+
+    layout tool   587.95 ^ u_req_xbar.u_queue.g_entry[3].value[700]$_DFF_P_/CLK
+                    8.00   clock uncertainty
+                  -30.35   clock reconvergence pessimism
+                  565.61   data required time
+                  645.33   data arrival time
+                   79.73   slack (MET)
+
+    flat          578.93 ^ u_slice6/u_owner.u_pair.g_sample[1].u_add.aligned_q[35]$_DFF_P_/CLK
+                    8.00   clock uncertainty
+                  -40.93   clock reconvergence pessimism
+                  546.00   data required time
+                  645.33   data arrival time
+                   99.34   slack (MET)
+
+The earliest pins change 78.7 ps (SS) and 44.7 ps (FF) further after the mean
+than on T17. The output registers clock a little earlier against the mean than
+before (12.6 ps before it on average at SS, 9.8 ps on T17), so the tree is not
+what changed. The path from register to pin is longer:
+
+==================================  ============================  ============================
+Earliest pin at SS, early           T17, ``wgrad_tdata[118]``     T21, ``wgrad_tdata[33]``
+==================================  ============================  ============================
+Register, clock at its pin          SDFHx4 at x 494.4, 442.52 ps  SDFHx4 at x 436.0, 444.74 ps
+Clock to QN                         70.34 ps                      67.02 ps
+Inverter                            INVx2, 14.72 ps               INVxp67, 16.34 ps
+Port buffer                         BUFx3 at x 507.9, 36.16 ps    BUFx3 at x 437.8, 34.63 ps
+Repeaters                           none                          BUFx2 at x 473.3, 39.82 ps
+                                                                  and BUFx6f at x 491.2,
+                                                                  34.33 ps
+Wires                               4.21 ps                       8.63 ps
+Arrival at the pin (x 529.9)        567.95 ps                     645.50 ps
+Top's mean arrival                  520.93 ps                     519.78 ps
+After the mean                      +47.0 ps                      +125.7 ps
+==================================  ============================  ============================
+
+On T17 the earliest pin belonged to a register 35 um from the east edge whose
+port buffer drove the pin alone. On T21 such outputs carry delay cells. The
+hold repair left 62 output pins driven by a hold cell after the tree step, 115
+after global routing and 116 on the routed top, none on T17. On
+``wgrad_tdata[118]`` the routed repair ahead of fill put an ``HB2xp67`` and two
+``HB1xp67`` between the inverter and the port buffer, and its register is now
+an ``SDFHx1``, so that pin changes 188.9 ps after the mean at SS. The earliest
+pins are now outputs without delay cells whose registers sit 69 to 94 um from
+the edge. Their port buffers and repeaters were in place after placement, and
+the same two pins were driven by repeaters on T17 as well.
+
+The flow froze its port budgets at the tree step on
+``u_req_xbar.u_queue.g_entry[2].value[66]`` this time, which sits behind the
+crossbar's clock gate, where T17 took
+``u_wgrad.g_queue[2].u_queue.g_entry[7].value[23]`` under the output
+registers' own gate. Against the new reference, in a session of the top alone
+on the sign-off's extraction with the flow's derates, the routed top reads
++65.6 ps of output hold at SS and +26.6 ps at FF (+56.4 and +25.9 ps on T17).
+Output setup is not the worse for the delay cells. The sign-off's worst
+``wgrad_*`` output reads +233.2 ps at SS (+221.6 ps on T17).
+
+Router input into the holding register on T21
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The holding register has its own clock gate (``u_link.u_load.u_high_gate``),
+and the last hold buffer drives its D pin directly. The pin moved from M6 at
+y 164.2 to M4 at y 167.0, and the register sits 35 um further in, so a repeater
+now stands between the pin and the port buffer. It was a ``BUFx3`` after
+placement and a ``BUFx2_L`` from the tree step on.
+
+======  ============  ======================  ============  ==================  ===================
+Layout  Pin (x, y)    Port buffer (x, y)      Register      Hold chain          Ahead of D
+                                              (x, y)
+======  ============  ======================  ============  ==================  ===================
+T17     0.0, 164.2    HB1xp67, 28.5, 165.5    33.4, 167.7   6 BUFx2, 1 BUFx4,   AO22x1 enable mux
+                                                            1 HB2xp67
+T21     0.0, 167.0    HB1xp67, 62.4, 167.4    68.3, 168.8   4 BUFx4, 1 BUFx2    none
+                      (BUFx2_L repeater at
+                      33.4, 166.9 ahead)
+======  ============  ======================  ============  ==================  ===================
+
+================================  ===========  ===========
+Setup, ps                         T17          T21
+================================  ===========  ===========
+Launch (reference, late)          590.9        588.1
+Tile's driver and pin wire        8.8          8.6
+Repeater                          none         34.4
+Port buffer                       46.4         45.3
+Hold chain                        287.9        211.4
+Enable mux                        44.6         none
+Capture (register, early)         461.4        457.2
+Setup time                        19.1         17.4
+Slack                             +5.7         +94.0
+Hold slack at SS                  +153.6       +93.9
+Hold slack at FF                  +69.8        +42.6
+Hold chain at FF                  108.0        79.9
+Worst setup of the layout         +5.7         +4.9
+================================  ===========  ===========
+
+The T21 path (data part):
+
+::
+
+    380.00  968.06 v input external delay
+      8.56  976.63 v router_rx_tdata[77] (in)
+     34.40 1011.02 v rebuffer28837/Y (BUFx2_ASAP7_75t_L)
+     43.31 1056.32 v input197/Y (HB1xp67_ASAP7_75t_R)
+     47.95 1104.55 v hold32721/Y (BUFx4_ASAP7_75t_R)
+           ...       hold32722 to hold32724, BUFx4, 43.5 to 43.6 each
+     32.18 1267.71 v hold32725/Y (BUFx2_ASAP7_75t_R)
+           1267.76   data arrival time
+           1361.79   data required time
+             94.03   slack (MET)
+
+The path gained 88.4 ps. The mux (44.6 ps) and 76.5 ps of hold chain left
+it, and launch, pin wire, port buffer and setup time gave back 5.8 ps, against
+34.4 ps for the new repeater and 4.2 ps of earlier capture. The repair sized a
+chain of five for this input at the tree step, and the first and last of them
+stand unchanged from there to the routed top. It takes 28.1 ps less at FF than
+T17's, and the input keeps +42.6 ps of hold there. The estimate above, that
+the gate might gain as little as 6 ps, assumed the chain would stay as it was.
+
+The enable now ends at the gate. ``router_rx_tvalid`` reaches
+``u_link.u_load.u_high_gate`` with +80.5 ps of setup at SS, after the gate's
+setup requirement of 65.6 ps, and +78.3 ps of hold at FF. The worst
+router input on T21 is ``router_rx_tvalid`` into the enable of the link's data
+gate (``u_link.u_data_gate``) at +18.1 ps, then ``router_rx_tdata[25]`` into
+``u_link.u_unload.rows_to_return[7]`` at +19.6 ps. T17's second worst register,
+``u_link.u_unload.rows_to_return[3]``, has +24.5 ps from
+``router_rx_tdata[21]``.
+
+The top's worst setup path on T21 runs from the link's slice select
+``u_link.load_slice[1]`` into ``u_req_xbar.req_in_data[370]`` with +4.9 ps at
+SS end of life, where the same pair had +146.5 ps on T17. Its data part grew
+from 641.9 to 792.2 ps and ends in five repeaters in series. Nine of its
+fourteen cells are RVT (three of fifteen on T17), and the next four paths lie
+within 0.6 ps of it, which is where the threshold recovery stage stops (5 ps
+above zero in its own timing).
+
+Not settled on T21
+~~~~~~~~~~~~~~~~~~
+
+- The repair's own readings at the tree and global-route steps were not read,
+  so that the new frozen reference made the delay cells on the outputs is
+  likely but not shown.
+- Why the slices' mean arrival moved 14.3 ps earlier at SS and 8.8 ps at FF
+  against S5 was not traced.
+- T11 and T14 to T16 were not read again, and the top alone against the
+  layout tool's own mean was not timed on T21.
+- The weight-update unit's own hold need is still not given in the
+  specification, so whether 73.0 ps at FF suffices is not settled.
+- Both readings are at end of life. TT and the fresh grade were not read.
