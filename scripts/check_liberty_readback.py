@@ -216,7 +216,8 @@ def view_arcs(library):
 
 PATH_ROW = re.compile(rf"^\s*({NUMBER})?\s+({NUMBER})\s+(?:([\^v]) )?\s*(.+?)\s*$")
 PATH_HEADER = re.compile(r"^(Endpoint|Path Group|Path Type): (\S+(?: \S+)*)$")
-CLOCKED = re.compile(r"\((rising|falling) edge-triggered .* clocked by (\S+)\)$")
+# A register's data pin or a clock gate's enable pin
+CLOCKED = re.compile(r"\((rising|falling) (?:edge-triggered .*|clock gating-check end-point) clocked by (\S+)\)$")
 PATH_FRAME = re.compile(r"^(\s*Delay\s+Time\s+Description|-+|\s*)$")
 ARRIVAL = re.compile(rf"^\((\S+) ([\^v])\) r ({NUMBER}|---):({NUMBER}|---) f ({NUMBER}|---):({NUMBER}|---)$")
 MESSAGE = re.compile(r"^\[(WARNING|INFO) [A-Z]+-\d+\] ")
