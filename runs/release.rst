@@ -8,6 +8,7 @@ mutant draw each time (25 of 30 caught, 26 needed).
 =======  ========  =========================  ========  =====  ==============
 Release  Commit    Release run                Layouts   Slice  Top
 =======  ========  =========================  ========  =====  ==============
+1.1      b6cc8e0   R6, 101 minutes            S7, T21   PASS   FAIL (mutants)
 1.0.2    a07e6d5   R5, 93 minutes             S5, T17   PASS   FAIL (mutants)
 1.0.1    d010c37   R2                         S5, T11   PASS   FAIL (mutants)
 1.0      8f480c3   runs at commit 2af2162     S5, T11   PASS   FAIL (mutants)
@@ -15,8 +16,76 @@ Release  Commit    Release run                Layouts   Slice  Top
 
 At every release the slice passes on 29 checks and the top on 29 of its 30.
 An earlier run of 1.0.2, R4 on commit f164c31, gave the same verdicts on
-layout T16, whose trunks the check then missed. The commits after a07e6d5
-change only records and documents.
+layout T16, whose trunks the check then missed. Release 1.0.2 stays buildable
+from its commit, a07e6d5.
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the idle standard-cell power at its causes and holds
+every other figure (``runs/idle_power_recovery.rst``). It carries one change
+of RTL, the clock gates of the router link's data registers (commit
+7e9196c), and a threshold recovery stage on the routed database of each
+level. R6 ran ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=4`` on a
+clean clone of commit b6cc8e0, with ``build/`` empty, from 08:43 to 10:24
+(101 minutes). Its layouts are those of runs S7 and T21, cell for cell
+(8,926 slice cells and 4,823 top cells to RVT in both)::
+
+    SIGNOFF PASS sge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  electrical   13 of 13 items passed, 397 s
+    PASS  slack        36 of 36 items passed, 404 s
+    PASS  gatesim      24 of 24 items passed, 623 s
+    FAIL  mutants      1 of 2 items passed, 897 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  power        4 of 4 items passed, 958 s
+    PASS  lvs          7 of 7 items passed, 1249 s
+    PASS  ir           2 of 2 items passed, 1507 s
+    PASS  drc          3 of 3 items passed, 3045 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sge_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+The only failed item is the mutant draw, the same 30 mutants with the same
+five survivors as release 1.0.2 (``signoff/pending``). The slice's setup is
++5.3 ps at SS end of life and its hold +12.4 ps at FF; the top's are +4.9 ps
+(``u_link.load_slice[1]`` into ``u_req_xbar.req_in_data[370]``) and +12.9
+ps. The top's drop is 0.88% on VDD and 0.75% on VSS, and coverage 99.9% of
+lines and 99.8% of branches. ``record`` passed, so every main figure lies
+within 2% of ``runs/signoff.csv`` (a slack within 2% of the period).
+
+The own checks that followed all passed but the listed port register match:
+
+==============================  =================================================
+Check                           R6
+==============================  =================================================
+``flat-timing``                 setup +5.2 / +66.9 ps, hold +12.4 / +12.4 ps
+                                (end of life / fresh), insertion 608.9 ps,
+                                spread 53.5 ps
+``port-match``                  40.6 ps at ``u_slice2/rst_n`` (listed miss,
+                                34.7 ps in release 1.0.2)
+``idle-power``                  0.571% of full load
+``power-breakdown``             idle 1.594 mW at TT and 2.680 mW at SS, full
+                                load 275.8 and 219.5 mW, sum within 0.17% of
+                                ``idle-power``, ten bad inputs fail
+``power-targets``               all six met: idle -42.4% at TT and -37.5% at
+                                SS, full load lower at both corners
+``ir-sum``                      1.42% on VDD, 1.30% on VSS
+``cell-mix-*``                  SLVT 0%, hold buffers 2.87% (slice) and 4.73%
+                                (top) of cell area
+scan shift, ``xcheck``          every chain at its traced length; no unknown
+                                control output after reset
+clock layers                    slice 16 trunk nets, top 180 (``clk``) and 2
+                                (``ring_clk``), all on their layers
+feed points, cell breakdown     pass
+==============================  =================================================
+
+``make views-check``, which ``make signoff`` does not run, was run on R6's
+views afterwards. At commit b6cc8e0 it stopped on a line it could not read:
+the new clock gate of ``u_link.load_data`` makes ``router_rx_tvalid`` end at
+a clock gating check, whose endpoint line the script did not know. With the
+script taught that endpoint, the top's slow view reads back on all 3,040
+arcs within 1% or 0.5 ps, and its self-test still fails its four bad
+inputs.
 
 Release 1.0.2
 -------------

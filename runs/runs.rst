@@ -327,6 +327,96 @@ that decided something follow the table.
      - 0
      - 0
      - 9,277 (58,460 cells)
+   * - T18
+     - 7e9196c
+     - top
+     - GDS, router link data registers behind clock gates
+     - +25.2 (sign-off slack)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 
+   * - T19
+     - (trial before fa0d2e4)
+     - top
+     - GDS, threshold recovery timed on the layout tool's extraction
+     - -6.6 (sign-off slack)
+     - -0.020
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 
+   * - T19b
+     - (trial before fa0d2e4)
+     - top
+     - GDS, recovery timed on OpenROAD's extraction
+     - +5.1 (sign-off slack)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 
+   * - S6
+     - (trial before fa0d2e4)
+     - slice
+     - GDS, recovery with boundary paths swapped
+     - +5.1 (sign-off slack)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 
+   * - T20
+     - (trial before fa0d2e4)
+     - top
+     - GDS on S6's views; flat timing -30.2 ps across the slice boundary
+     - +2.2 (sign-off slack)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
+   * - S7
+     - fa0d2e4
+     - slice
+     - GDS, recovery with boundary paths kept
+     - +5.3 (sign-off slack)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 
+   * - T21
+     - fa0d2e4
+     - top
+     - GDS on S7's views, recovery with boundary paths kept; flat +5.2 ps
+     - +4.9 (sign-off slack)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 
+   * - R6
+     - b6cc8e0 (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S7, SIGNOFF PASS (release 1.1)
+     - +5.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 4,533 cells, 3,591 macros
+   * - R6
+     - b6cc8e0 (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T21, SIGNOFF FAIL (mutants) (release 1.1)
+     - +4.9
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,268 (59,591 cells)
 
 Records
 -------
@@ -354,8 +444,9 @@ Records
 - ``deliverable_reports.rst``: the clock trunk, timing, grade and idle power
   reports of the statement of work, on run C1's layouts.
 - ``release.rst``: the release runs of the sign-off command at both levels,
-  for release 1.0, release 1.0.1 (run R2) and release 1.0.2 (run R5, with
-  the top laid out again as run T17).
+  for release 1.0, release 1.0.1 (run R2), release 1.0.2 (run R5, with
+  the top laid out again as run T17) and release 1.1 (run R6, layouts S7
+  and T21).
 - ``slice_timing_in_place.rst``: the slice's inner paths in flat timing
   against its own sign-off, and the flat runs brought to the sign-off's
   extraction and timer reading.
@@ -375,6 +466,8 @@ Records
   make targets with what each does.
 - ``power_breakdown.rst``: the standard-cell power of release 1.0.2 by kind,
   in the idle and full-load windows at TT and SS.
+- ``idle_power_recovery.rst``: the causes of the idle power, the router
+  link's clock gates and the threshold recovery, runs T18 to T21.
 - ``top_port_paths.rst``: the weight-gradient output hold and the router
   link's worst input path on run T17 and the earlier top layouts.
 - ``signoff.csv``: the figures that the sign-off command recorded
