@@ -86,8 +86,8 @@ routed-check-selftest: $(slice_RESULTS)/6_final.odb
 	  if [ "$$(cat $(ROUTED_BAD)/$$input.code)" = 0 ]; then \
 	    echo "FAIL routed check self-test: the $$input session exited 0"; missed=1; fi; \
 	done; \
-	grep -v "^sge_slice:routed_" signoff/pending > $(ROUTED_BAD)/pending; \
-	echo "sge_slice:routed_setup_wns  self-test entry" >> $(ROUTED_BAD)/pending; \
+	grep -v "^sge_slice_routed_" signoff/pending > $(ROUTED_BAD)/pending; \
+	echo "sge_slice_routed_setup_wns  self-test entry" >> $(ROUTED_BAD)/pending; \
 	$(PYTHON) scripts/check_routed_gate.py --level sge_slice --pending $(ROUTED_BAD)/pending \
 	  --exit-code $$(cat $(ROUTED_BAD)/sdc.code) $(ROUTED_BAD)/sdc.log > $(ROUTED_BAD)/gate.log; gate=$$?; \
 	if [ $$gate = 0 ] || ! grep -q "^check setup_wns .* listed$$" $(ROUTED_BAD)/gate.log \
