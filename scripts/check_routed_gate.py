@@ -17,7 +17,7 @@ def pending_keys(path):
     keys = set()
     with open(path) as stream:
         for line in stream:
-            match = re.match(r"^(\S+:\S+)", line)
+            match = re.match(r"^(\S+)", line)
             if match:
                 keys.add(match.group(1))
     return keys
@@ -72,7 +72,7 @@ def main():
     unlisted = 0
     listed = 0
     for name, figure, word in checks:
-        key = f"{args.level}:routed_{name}"
+        key = f"{args.level}_routed_{name}"
         if word == "FAIL" and key in keys:
             listed += 1
             print(f"check {name} {figure} listed")
