@@ -92,7 +92,20 @@ idle machine, it took 28.9 minutes, with 32 steps passed and 1 listed miss
 (the port register match). At commit d9b2ad0, beside a release run, it
 took 34.8 minutes with the same count. The 28.9 minutes are close to the aim
 of 30, and the two proof steps take about 14 of them in the function lane.
-This stays open.
+
+Release 1.1 adds a threshold recovery stage to the routed database of each
+level, and CI was reordered for it (commit b6cc8e0): the top's sign-off
+extraction starts as soon as the top is routed, the slice's checks run beside
+the top's layout, and the checks that need no flat parasitics run beside the
+extraction. At commit 1fd7615, in a clean clone with an empty ``HOME``, CI
+took 34.6 minutes (10:27 to 11:02), with a sign-off record run of the top
+pinned to the proof lane's three cores beside it. The layout lane alone
+took 32 minutes: slice layout 459 s (238 s before), top layout 600 s (480 s),
+top extraction 599 s. It passed 31 steps, listed the port register match and
+failed the two routed gates, which read setup on the layout tool's own
+extraction (-10.2 ps slice, -15.6 ps top) and are listed in
+``signoff/pending`` since commit a81c245. CI is over its aim; this stays
+open.
 
 Make targets
 ------------

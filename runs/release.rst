@@ -51,7 +51,10 @@ five survivors as release 1.0.2 (``signoff/pending``). The slice's setup is
 (``u_link.load_slice[1]`` into ``u_req_xbar.req_in_data[370]``) and +12.9
 ps. The top's drop is 0.88% on VDD and 0.75% on VSS, and coverage 99.9% of
 lines and 99.8% of branches. ``record`` passed, so every main figure lies
-within 2% of ``runs/signoff.csv`` (a slack within 2% of the period).
+within 2% of ``runs/signoff.csv`` (a slack within 2% of the period). The
+setup slacks had still moved by 12 and 14 ps, so the slack, power and size
+figures of both levels were recorded again afterwards on R6's build
+(``signoff run ... --only slack,power,size --record``).
 
 The own checks that followed all passed but the listed port register match:
 

@@ -12,8 +12,8 @@ sge_slice,excepted_endpoints,0
 sge_slice,exceptions,2
 sge_slice,hold_slack_ns,0.012381
 sge_slice,period_ns,0.952
-sge_slice,power_mw,51.0093
-sge_slice,setup_slack_ns,0.01727
+sge_slice,power_mw,50.9934
+sge_slice,setup_slack_ns,0.005285
 sge_slice,synth_cells,28828
 sge_slice,timed_endpoints,17690
 sge_slice,wire_length_um,164163
@@ -28,11 +28,11 @@ sge_top,core_area_um2,172304
 sge_top,die_area_um2,175551
 sge_top,excepted_endpoints,236
 sge_top,exceptions,14
-sge_top,hold_slack_ns,0.013323
+sge_top,hold_slack_ns,0.012929
 sge_top,max_delays_ns,1.552
 sge_top,period_ns,0.952
-sge_top,power_mw,180.735
-sge_top,setup_slack_ns,0.01866
-sge_top,synth_cells,30418
+sge_top,power_mw,180.051
+sge_top,setup_slack_ns,0.004906
+sge_top,synth_cells,30110
 sge_top,timed_endpoints,53608
 sge_top,wire_length_um,860611
