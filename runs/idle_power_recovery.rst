@@ -100,64 +100,6 @@ Hold                                        +13.0 /    +13.2 /     +13.0 /
                                             +12.4 ps   +12.9 ps    +12.4 ps
 ==========================================  =========  ==========  ==========
 
-Clock tree above the gates               1.18        0.94
-Leakage of logic, registers and tree     0.22        2.29
-The rest                                 0.03        0.00
-=======================================  ==========  ==========
-
-Of the free-running registers, the router link's wide data registers (the
-unload queue, the ``router_tx`` output register, the load unit's holding
-register and the load data of request crossbar source 8, 640 bits) took
-0.86 mW at TT and 0.68 mW at SS. They hold still between loads and unloads,
-but their enable was a multiplexer in front of each flip-flop. Of the
-leakage at SS, 1.45 mW was the slices' LVT logic.
-
-Changes, largest first
-----------------------
-
-Router link clock gates (commit 7e9196c)
-  Each of the 640 registers now sits behind a clock gate that opens on the
-  register's own load condition or on reset. The rest of the free-running
-  registers are control, counters, synchronizers and the ring, 451 bits in
-  all, 0.48 mW at TT. On run T18 (the top laid out again from the new RTL,
-  with slice S5) the idle window fell to 1.716 mW at TT (-38%) and
-  3.477 mW at SS (-19%), and full load fell by about 1 mW at both corners.
-  The enable mux also left the path into ``u_link.u_load.high_word``, and the
-  top's worst setup path moved from +5.7 ps on that register (T17) to
-  +25.2 ps on ``router_tx_tready`` into ``u_link.u_unload.reserved[2]``
-  (sign-off, SS end of life).
-
-Threshold recovery on the routed database
-  ``flow/sge_slice/leakage_recovery.tcl`` runs at both levels inside the
-  routed ECO stage, after the hold repair. It swaps LVT cells for their RVT
-  twins, which share their layout except the threshold implant, so no wire
-  moves. Cells are tried from the most slack down, in groups that grow
-  while they pass and are split when they fail, and a swap stands only if
-  setup stays 5 ps above zero at SS end of life, hold 10 ps above zero and
-  no slew or load limit gets worse. Cells on a clock net and synchronizer
-  first stages keep their threshold, so the tree is untouched.
-
-  The first version timed the swaps on the layout tool's own extraction.
-  On the slice (run S6 of that version) the sign-off then read +8.5 ps
-  where the stage read +5.0 ps, but on the top (run T19) the sign-off read
-  -6.6 ps on ``u_slice3/gather_out_data[8]`` into the gather crossbar where
-  the stage read +5.0 ps: the layout tool's extraction gives the long
-  slice-to-spine wires less delay than the sign-off's. The stage now
-  extracts as the sign-off does, in OpenROAD from the routed DEF with the
-  platform's via resistances, and reads the level's constraints again so
-  that each port budget counts from a reference picked on the routed tree.
-  On run T19b the stage then read +24.9 ps before its swaps, as the sign-off
-  had read T18 (+25.2 ps), and +5.0 ps after, where the sign-off read
-  +5.1 ps.
-
-==================================  ==========  ==========  ==========
-Threshold recovery                  Cells to    Kept LVT    Stage time
-                                    RVT
-==================================  ==========  ==========  ==========
-Slice (run S6)                      9,403       5,758       177 s
-Top (run T19b, slice S5 views)      11,040      1,418       275 s
-==================================  ==========  ==========  ==========
-
 Clock tree above the gates
   Not changed. It is now the largest share of the idle figure at TT
   (0.99 mW on run T18, of which 0.82 mW at the top). Its 148 cells at the
