@@ -285,6 +285,44 @@ Router link data registers
   and when is unchanged; the gates only stop their clock while the link is
   idle.
 
+Control register clock gates
+  The top's wider counters, settings and address registers also take a clock
+  edge only when they may change. Each group below sits behind a clock gate
+  that opens on the group's load, count or clear condition or on its
+  module's reset, and is held open by ``scan_en``. The registers keep their
+  own load conditions behind the gate, so an edge that a gate passes for
+  reset or scan shift does no more than the free-running clock did.
+
+  ===========================  ===============================  ====  =========================================
+  Module                       Registers                        Bits  Gate opens on
+  ===========================  ===============================  ====  =========================================
+  ``sge_regs``                 ``entries``, ``rows``            19    a write to ``ENTRIES`` or ``ROWS``
+  ``sge_regs``                 ``layer_cycles``                 32    ``start_q``, or ``counting`` below the
+                                                                      all-ones value
+  ``sge_regs``                 ``stall_cycles``                 32    ``start_q``, or ``stall`` below the
+                                                                      all-ones value
+  ``sge_ring_handshake_core``  ``reg_addr``, ``reg_wdata``      40    the first cycle of a synchronized request
+  ``sge_ring_handshake_core``  ``acknowledge_data``             32    ``reg_valid`` of a read
+  ``sge_issue_ctrl``           ``slots_left``                   11    ``layer_begin`` or ``issue``
+  ``sge_issue_ctrl``           ``groups_left``                  11    ``layer_begin`` or ``group_leave``
+  ``sge_issue_ctrl``           ``ctrl_entries``, ``ctrl_rows``  18    IDLE, with ``ENTRIES`` or ``ROWS`` unlike
+                                                                      the held value
+  ``sge_router_link``          ``load_slice``                   3     ``header_taken``
+  ``sge_router_link``          ``load_op``, ``load_addr``       13    a next value unlike the held one
+  ``sge_load_unit``            ``word_address``, ``remaining``  20    ``start`` or ``write_valid``
+  ``sge_unload_unit``          ``column``, ``rows_to_issue``    19    ``start`` or ``issue_half``
+  ``sge_unload_unit``          ``rows_to_return``               11    ``start`` or ``row_complete``
+  ===========================  ===============================  ====  =========================================
+
+  The layer settings and the link's input stage for source 8 load on every
+  idle edge, but with the value they already hold, so their gates compare
+  the next value with the held one. The handshake core's gates take the core
+  half's own reset (``handshake_reset``). Synthesis keeps 11 of the 32
+  ``reg_wdata`` bits, the ones a register field reads. Synchronizers, reset
+  and state registers, one-bit flags, the slice status samples
+  (``ready_q``, ``acc_idle_q``) and the clock controller stay on the
+  free-running clock.
+
 Port budgets between the levels
   Every slice port has a register at both ends. The top's side takes 60% of
   the period (571 ps in ``func``) for its clock-to-output, the mismatch between

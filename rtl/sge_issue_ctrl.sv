@@ -10,6 +10,7 @@ module sge_issue_ctrl
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic [10:0]           entries,
   input  logic [6:0]            rows,
@@ -75,6 +76,10 @@ module sge_issue_ctrl
   logic                        last_group;
   logic                        drain_seen;
   logic                        beats_done;
+  logic                        settings_moved;
+  logic                        settings_clk;
+  logic                        slots_clk;
+  logic                        groups_clk;
 
   // Slice status registers
   always_ff @(posedge clk) begin
@@ -135,8 +140,21 @@ module sge_issue_ctrl
 
   // Settings held for the layer
   // They follow ENTRIES and ROWS while no layer runs and freeze on the START
-  // edge, so start itself loads only the state register.
-  always_ff @(posedge clk) begin
+  // edge, so start itself loads only the state register. In idle they would
+  // load the same value on every edge, so their gate opens only on an edge
+  // that changes them. The gated registers keep their own load conditions,
+  // so an edge that a gate passes for reset or scan shift does no more than
+  // the free-running clock did.
+  assign settings_moved = (state == STATE_IDLE) && ({ctrl_entries, ctrl_rows} != {entries, rows});
+
+  sge_clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(rst || settings_moved),
+    .test_enable(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       ctrl_entries <= '0;
       ctrl_rows <= '0;
@@ -162,14 +180,25 @@ module sge_issue_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       ctrl_issue_en <= 1'b0;
-      slots_left <= '0;
     end else begin
       ctrl_issue_en <= issue;
-      if (layer_begin) begin
-        slots_left <= ctrl_entries;
-      end else if (issue) begin
-        slots_left <= slots_left - 1'b1;
-      end
+    end
+  end
+
+  sge_clock_gate u_slots_gate (
+    .clk(clk),
+    .enable(rst || layer_begin || issue),
+    .test_enable(scan_en),
+    .gated_clk(slots_clk)
+  );
+
+  always_ff @(posedge slots_clk) begin
+    if (rst) begin
+      slots_left <= '0;
+    end else if (layer_begin) begin
+      slots_left <= ctrl_entries;
+    end else if (issue) begin
+      slots_left <= slots_left - 1'b1;
     end
   end
 
@@ -194,22 +223,32 @@ module sge_issue_ctrl
   // Drain on the last group's grants
   always_ff @(posedge clk) begin
     if (rst) begin
-      groups_left <= '0;
       ctrl_drain <= 1'b0;
       drain_seen <= 1'b0;
     end else begin
       ctrl_drain <= last_group;
       if (layer_begin) begin
-        groups_left <= ctrl_entries;
         drain_seen <= 1'b0;
-      end else begin
-        if (group_leave) begin
-          groups_left <= groups_left - 1'b1;
-        end
-        if (ctrl_drain) begin
-          drain_seen <= 1'b1;
-        end
+      end else if (ctrl_drain) begin
+        drain_seen <= 1'b1;
       end
+    end
+  end
+
+  sge_clock_gate u_groups_gate (
+    .clk(clk),
+    .enable(rst || layer_begin || group_leave),
+    .test_enable(scan_en),
+    .gated_clk(groups_clk)
+  );
+
+  always_ff @(posedge groups_clk) begin
+    if (rst) begin
+      groups_left <= '0;
+    end else if (layer_begin) begin
+      groups_left <= ctrl_entries;
+    end else if (group_leave) begin
+      groups_left <= groups_left - 1'b1;
     end
   end
 

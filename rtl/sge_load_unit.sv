@@ -49,6 +49,7 @@ module sge_load_unit (
 
   logic       beat_taken;
   logic       high_clk;
+  logic       word_clk;
   logic [8:0] address_mask;
   logic [8:0] start_mask;
   logic [8:0] next_address;
@@ -81,13 +82,28 @@ module sge_load_unit (
   always_ff @(posedge clk) begin
     if (start) begin
       memory <= start_memory;
+    end
+  end
+
+  // Word address and count
+  // Both keep their own load conditions, so an edge that the gate passes for
+  // reset or scan shift does no more than the free-running clock did.
+  sge_clock_gate u_word_gate (
+    .clk(clk),
+    .enable(start || write_valid || rst),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (start) begin
       word_address <= start_address & start_mask;
     end else if (write_valid) begin
       word_address <= next_address;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (rst) begin
       remaining <= 11'd0;
     end else if (start) begin

@@ -5,6 +5,7 @@
 module sge_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -36,6 +37,9 @@ module sge_regs (
   localparam logic [31:0] ID_VALUE = 32'h53474501;
 
   logic        write_access;
+  logic        settings_clk;
+  logic        layer_count_clk;
+  logic        stall_count_clk;
   logic        entries_in_range;
   logic        rows_in_range;
   logic        done;
@@ -59,7 +63,17 @@ module sge_regs (
               && rows_in_range;
 
   // Layer settings
-  always_ff @(posedge clk) begin
+  // The gated registers keep their own load conditions, so an edge that a
+  // gate passes for reset or scan shift does no more than the free-running
+  // clock did.
+  sge_clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(rst || (write_access && ((reg_addr == REG_ENTRIES) || (reg_addr == REG_ROWS)))),
+    .test_enable(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       entries <= '0;
       rows <= '0;
@@ -96,23 +110,39 @@ module sge_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       counting <= 1'b0;
+    end else if (start) begin
+      counting <= 1'b1;
+    end else if (last_beat) begin
+      counting <= 1'b0;
+    end
+  end
+
+  sge_clock_gate u_layer_count_gate (
+    .clk(clk),
+    .enable(rst || start_q || (counting && (layer_cycles != '1))),
+    .test_enable(scan_en),
+    .gated_clk(layer_count_clk)
+  );
+
+  always_ff @(posedge layer_count_clk) begin
+    if (rst) begin
       layer_cycles <= '0;
-    end else begin
-      if (start) begin
-        counting <= 1'b1;
-      end else if (last_beat) begin
-        counting <= 1'b0;
-      end
-      if (start_q) begin
-        layer_cycles <= 32'd1;
-      end else if (counting && (layer_cycles != '1)) begin
-        layer_cycles <= layer_cycles + 1'b1;
-      end
+    end else if (start_q) begin
+      layer_cycles <= 32'd1;
+    end else if (counting && (layer_cycles != '1)) begin
+      layer_cycles <= layer_cycles + 1'b1;
     end
   end
 
   // STALL_CYCLES
-  always_ff @(posedge clk) begin
+  sge_clock_gate u_stall_count_gate (
+    .clk(clk),
+    .enable(rst || start_q || (stall && (stall_cycles != '1))),
+    .test_enable(scan_en),
+    .gated_clk(stall_count_clk)
+  );
+
+  always_ff @(posedge stall_count_clk) begin
     if (rst || start_q) begin
       stall_cycles <= '0;
     end else if (stall && (stall_cycles != '1)) begin

@@ -5,6 +5,7 @@
 module sge_ring_handshake_core (
   input  logic        clk,
   input  logic        handshake_reset,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        request_write,
   input  logic [7:0]  request_register,
@@ -31,6 +32,8 @@ module sge_ring_handshake_core (
   end
 
   logic request_sync;
+  logic access_clk;
+  logic read_clk;
 
   sge_sync u_request_sync (
     .clk(clk),
@@ -58,12 +61,35 @@ module sge_ring_handshake_core (
   always_ff @(posedge clk) begin
     if (request_sync && !reg_valid && !acknowledge) begin
       reg_write <= request_write;
+    end
+  end
+
+  // Access fields and read data
+  // Both keep their own load conditions behind the gates, so an edge passed
+  // during reset copies nothing that the free-running clock did not, and the
+  // read data stays still while the ring half may be taking it.
+  sge_clock_gate u_access_gate (
+    .clk(clk),
+    .enable((request_sync && !reg_valid && !acknowledge) || handshake_reset),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (request_sync && !reg_valid && !acknowledge) begin
       reg_addr <= request_register;
       reg_wdata <= request_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  sge_clock_gate u_read_gate (
+    .clk(clk),
+    .enable((reg_valid && !reg_write) || handshake_reset),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (reg_valid && !reg_write) begin
       acknowledge_data <= reg_rdata;
     end

@@ -12,6 +12,7 @@ module sge_ring_node (
   output logic [31:0] ring_out_data,
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        scan_en,
   output logic        reg_valid,
   output logic        reg_write,
   output logic [7:0]  reg_addr,
@@ -120,6 +121,7 @@ module sge_ring_node (
   sge_ring_handshake_core u_handshake_core (
     .clk(clk),
     .handshake_reset(core_half_reset),
+    .scan_en(scan_en),
     .request(request),
     .request_write(request_write),
     .request_register(request_register),

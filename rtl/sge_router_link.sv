@@ -70,6 +70,10 @@ module sge_router_link (
   logic [10:0]  load_write_address;
   logic [63:0]  load_write_data;
   logic         data_clk;
+  logic         header_clk;
+  logic         stage_clk;
+  logic [1:0]   stage_op;
+  logic [10:0]  stage_addr;
   logic         load_done;
   logic         unload_request_valid;
   logic [8:0]   unload_request_address;
@@ -143,8 +147,23 @@ module sge_router_link (
 
   always_ff @(posedge clk) begin
     if (header_taken) begin
-      load_slice <= header_slice;
       unload_header_last <= router_rx_tlast;
+    end
+  end
+
+  // The gated registers keep their own load conditions, so an edge that a
+  // gate passes for reset or scan shift does no more than the free-running
+  // clock did.
+  sge_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_taken || rst),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (header_taken) begin
+      load_slice <= header_slice;
     end
   end
 
@@ -195,14 +214,29 @@ module sge_router_link (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Between requests the stage follows the load unit's address and would load
+  // the same value on every edge, so its gate opens only on an edge that
+  // changes the operation or the address.
+  always_comb begin
     if (unload_request_valid) begin
-      load_op <= OP_UNLOAD;
-      load_addr <= {2'b00, unload_request_address};
+      stage_op = OP_UNLOAD;
+      stage_addr = {2'b00, unload_request_address};
     end else begin
-      load_op <= OP_LOAD;
-      load_addr <= load_write_address;
+      stage_op = OP_LOAD;
+      stage_addr = load_write_address;
     end
+  end
+
+  sge_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(({stage_op, stage_addr} != {load_op, load_addr}) || rst),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    load_op <= stage_op;
+    load_addr <= stage_addr;
   end
 
   sge_clock_gate u_data_gate (

@@ -150,6 +150,7 @@ module sge_top
     .ring_out_data(ring_out_data),
     .clk(clk),
     .core_rst(core_rst),
+    .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -160,6 +161,7 @@ module sge_top
   sge_regs u_regs (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -179,6 +181,7 @@ module sge_top
   sge_issue_ctrl u_issue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .start(start),
     .entries(entries),
     .rows(rows[6:0]),

@@ -57,6 +57,8 @@ module sge_unload_unit (
   logic         row_complete;
   logic         tx_load;
   logic         tx_clk;
+  logic         request_clk;
+  logic         return_clk;
   logic         pop;
   logic [127:0] head_data;
   logic         head_last;
@@ -67,6 +69,25 @@ module sge_unload_unit (
   assign request_address = {column, issue_half};
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_half <= 1'b0;
+    end else begin
+      issue_half <= issue_row;
+    end
+  end
+
+  // Column and rows left to request
+  // The gated registers keep their own load conditions, so an edge that a
+  // gate passes for reset or scan shift does no more than the free-running
+  // clock did.
+  sge_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(start || issue_half || rst),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (start) begin
       column <= start_column;
     end else if (issue_half) begin
@@ -74,17 +95,13 @@ module sge_unload_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (rst) begin
       rows_to_issue <= 11'd0;
-      issue_half <= 1'b0;
-    end else begin
-      if (start) begin
-        rows_to_issue <= start_count;
-      end else if (issue_half) begin
-        rows_to_issue <= rows_to_issue - 11'd1;
-      end
-      issue_half <= issue_row;
+    end else if (start) begin
+      rows_to_issue <= start_count;
+    end else if (issue_half) begin
+      rows_to_issue <= rows_to_issue - 11'd1;
     end
   end
 
@@ -178,7 +195,6 @@ module sge_unload_unit (
   always_ff @(posedge clk) begin
     if (rst) begin
       return_half <= 1'b0;
-      rows_to_return <= 11'd0;
       write_select <= QUEUE_DEPTH'(1);
       read_select <= QUEUE_DEPTH'(1);
       queued <= 2'd0;
@@ -187,11 +203,6 @@ module sge_unload_unit (
     end else begin
       if (unload_valid) begin
         return_half <= !return_half;
-      end
-      if (start) begin
-        rows_to_return <= start_count;
-      end else if (row_complete) begin
-        rows_to_return <= rows_to_return - 11'd1;
       end
       if (row_complete) begin
         write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
@@ -206,6 +217,24 @@ module sge_unload_unit (
         tx_full <= 1'b0;
       end
       reserved <= reserved + 3'(issue_row) - 3'(pop);
+    end
+  end
+
+  // Rows left to return
+  sge_clock_gate u_return_gate (
+    .clk(clk),
+    .enable(start || row_complete || rst),
+    .test_enable(scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    if (rst) begin
+      rows_to_return <= 11'd0;
+    end else if (start) begin
+      rows_to_return <= start_count;
+    end else if (row_complete) begin
+      rows_to_return <= rows_to_return - 11'd1;
     end
   end
 

@@ -94,6 +94,7 @@ module m11_control
   sge_regs u_regs (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -113,6 +114,7 @@ module m11_control
   sge_issue_ctrl u_issue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .start(start),
     .entries(entries),
     .rows(rows[6:0]),

@@ -80,6 +80,7 @@ module m4_closed
   sge_issue_ctrl u_issue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .start(start),
     .entries(entries),
     .rows(rows),

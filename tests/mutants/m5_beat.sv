@@ -95,6 +95,7 @@ module m5_beat
   sge_regs u_regs (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -114,6 +115,7 @@ module m5_beat
   sge_issue_ctrl u_issue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .start(start),
     .entries(entries),
     .rows(rows[6:0]),

@@ -100,6 +100,7 @@ module m5_issue
   sge_regs u_regs (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -119,6 +120,7 @@ module m5_issue
   sge_issue_ctrl u_issue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .start(start),
     .entries(entries),
     .rows(rows[6:0]),

@@ -96,6 +96,7 @@ module clock_gate
   sge_regs u_regs (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -115,6 +116,7 @@ module clock_gate
   sge_issue_ctrl u_issue (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .start(start),
     .entries(entries),
     .rows(rows[6:0]),
