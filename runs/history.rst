@@ -104,8 +104,9 @@ took 32 minutes: slice layout 459 s (238 s before), top layout 600 s (480 s),
 top extraction 599 s. It passed 31 steps, listed the port register match and
 failed the two routed gates, which read setup on the layout tool's own
 extraction (-10.2 ps slice, -15.6 ps top) and are listed in
-``signoff/pending`` since commit a81c245. CI is over its aim; this stays
-open.
+``signoff/pending`` since commit a81c245. The CI run of the landing at
+commit a759f51, on the CI machine, passed in 1,768 s (29.5 minutes), within
+the aim of 30.
 
 Make targets
 ------------

@@ -100,34 +100,81 @@ Hold                                        +13.0 /    +13.2 /     +13.0 /
                                             +12.4 ps   +12.9 ps    +12.4 ps
 ==========================================  =========  ==========  ==========
 
+Top control registers behind clock gates (commit d40279d)
+  On run T21 the top's registers on the free-running clock were the second
+  share of the idle figure at TT, 0.46 mW for 435 cells, each flip-flop
+  drawing about 1.3 uW from its clock pin whether its data moved or not.
+  The breakdown named the wide ones (the two 32-bit cycle counters and the
+  32-bit read data of the ring handshake at 42 uW each, then the slot and
+  group counters, the layer settings, the link's input stage and the load
+  and unload counters). Thirteen clock gates now take 240 of these bits,
+  each opening on its group's own load, count or clear condition or on
+  reset (specification, "Control register clock gates"). The layer settings
+  and the link's input stage loaded an unchanged value on every idle edge,
+  so their gates compare the next value with the held one. On run T22 (the
+  top laid out again from commit d40279d, with slice S7) the top's
+  free-running registers fell to 0.135 mW at TT, and the top's tree above
+  the gates to 0.666 mW (0.776 mW on T21), since 240 of its register sinks
+  became 13 gate sinks.
+
 Clock tree above the gates
-  Not changed. It is now the largest share of the idle figure at TT
-  (0.99 mW on run T18, of which 0.82 mW at the top). Its 148 cells at the
-  top include 80 BUFx2, 69 of them in chains that delay the early branches
-  of the ungated tree to the slices' and gates' arrival, and the five
-  BUFx24 of its trunk. The tree builder has no setting that puts such delay
-  below the gates, and a smaller cell set would need the tree closed again
-  against skew, aging and the 60 ps clock slew. We left it for a later
-  release.
+  At the top the tree above the gates has to reach the eight slice pins at
+  about 270 ps and the top's registers and gates at about 550 ps, so it
+  carries the slices' inner latency as delay (``runs/top_clock_tree.rst``).
+  On T21 its 114 cells drew 0.76 mW at TT, 0.32 mW inside the buffers and
+  0.45 mW on their nets, whose wire was 504 fF of the 871 fF switched. Two
+  single registers, the reset registers beside slices 3 and 7, had chains
+  of nine buffers each (44 uW together), and 39 leaves drove the free-running
+  registers (302 fF). We tried the tree builder's settings on T21's placed
+  database, one at a time, and judged each by ``scripts/clock_tree_power.tcl``
+  on the tree stage's database (TT, wires estimated from placement):
+
+  ===========================================  ========  ===========  =========
+  Tree stage of the top                        Cells     Power, TT    Latency
+                                                                      (ps)
+  ===========================================  ========  ===========  =========
+  T21 as built                                 114       0.799 mW     259-531
+  T21a, sink clusters of 64 within 100 um      120       0.783 mW     267-542
+  T21b, buffers BUFx4 to BUFx12f only          127       0.852 mW     299-566
+  T21c, 200 um between buffers                 114       0.799 mW     259-531
+  T21d, clock gates as leaves of the tree      no tree   none         none
+  T22, the control registers gated             127       0.675 mW     280-549
+  ===========================================  ========  ===========  =========
+
+  Larger clusters saved 2% and were not taken. Without the largest cells the
+  builder needed more levels and came out 7% higher, and the distance
+  setting changed nothing. Marking the gates as leaves, so that the balance
+  delay could go below them, stopped the builder with no tree (the tree did
+  not reach its root). The register gates cut the tree by 15% at this stage
+  and by 14% when routed (0.776 to 0.666 mW at TT, sign-off extraction). The
+  rest is the trunk over the spine and the branches to the slice pins, which
+  the insertion and skew limits across the hierarchy hold, and we left it as
+  it is. The trials ran the tree stage alone with ``CTS_ARGS`` (or a
+  ``PRE_CTS_TCL`` for the leaves) given to the flow, in folders of their own.
 
 Results
 -------
 
 Against release 1.0.2, measured by the same breakdown (``make
-power-targets``, layouts S7 and T21 with the sign-off's extraction of each):
+power-targets``, with the sign-off's extraction of each layout):
 
-=====================================  ==========  ==========  ===========
-Figure                                 1.0.2       S7, T21     Target
-=====================================  ==========  ==========  ===========
-Idle standard cells, TT                2.768 mW    1.594 mW    at least
-                                                   (-42.4%)    20% lower
-Idle standard cells, SS 100 C          4.291 mW    2.680 mW    at least
-                                                   (-37.5%)    30% lower
-Full load, TT                          279.75 mW   275.79 mW   no higher
-Full load, SS                          224.94 mW   219.47 mW   no higher
-Idle share of full load, TT / SS       0.99% /     0.58% /     at most 15%
-                                       1.91%       1.22%
-=====================================  ==========  ==========  ===========
+=================================  ==========  ==========  ==========  ===========
+Figure                             1.0.2       1.1         S7, T22     Target
+                                   (S5, T17)   (S7, T21)
+=================================  ==========  ==========  ==========  ===========
+Idle standard cells, TT            2.768 mW    1.594 mW    1.166 mW    at least
+                                               (-42.4%)    (-57.9%)    20% lower
+Idle standard cells, SS 100 C      4.291 mW    2.680 mW    2.345 mW    at least
+                                               (-37.5%)    (-45.3%)    30% lower
+Full load, TT                      279.75 mW   275.79 mW   275.59 mW   no higher
+Full load, SS                      224.94 mW   219.47 mW   219.31 mW   no higher
+Idle share of full load, TT / SS   0.99% /     0.58% /     0.42% /     at most 15%
+                                   1.91%       1.22%       1.07%
+=================================  ==========  ==========  ==========  ===========
+
+On T22 the tree above the gates is 71% of the idle figure at TT (0.830 mW,
+0.666 mW of it at the top), and leakage is 66% of it at SS (1.54 mW, 1.03
+mW of it in the slices' logic).
 
 ``make idle-power`` (the flow's parasitics) read 1.597 mW idle at TT, 0.18%
 above the breakdown. The two clock rows of the pending list moved with the

@@ -417,6 +417,26 @@ that decided something follow the table.
      - 0
      - 0
      - 9,268 (59,591 cells)
+   * - T21a to T21d
+     - (trials on b6cc8e0)
+     - top
+     - tree stage only, on T21's placement: sink clusters, cell set, buffer distance, gates as leaves (``idle_power_recovery.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - T22
+     - d40279d
+     - top
+     - GDS on S7's views, control registers behind clock gates
+     - +4.9 (sign-off slack)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
 
 Records
 -------
@@ -467,7 +487,8 @@ Records
 - ``power_breakdown.rst``: the standard-cell power of release 1.0.2 by kind,
   in the idle and full-load windows at TT and SS.
 - ``idle_power_recovery.rst``: the causes of the idle power, the router
-  link's clock gates and the threshold recovery, runs T18 to T21.
+  link's clock gates, the threshold recovery, the tree trials and the top's
+  control register gates, runs T18 to T22.
 - ``top_port_paths.rst``: the weight-gradient output hold and the router
   link's worst input path on run T17 and the earlier top layouts.
 - ``signoff.csv``: the figures that the sign-off command recorded

@@ -28,11 +28,11 @@ sge_top,core_area_um2,172304
 sge_top,die_area_um2,175551
 sge_top,excepted_endpoints,236
 sge_top,exceptions,14
-sge_top,hold_slack_ns,0.012929
+sge_top,hold_slack_ns,0.013181
 sge_top,max_delays_ns,1.552
 sge_top,period_ns,0.952
-sge_top,power_mw,180.051
-sge_top,setup_slack_ns,0.004906
-sge_top,synth_cells,30110
+sge_top,power_mw,179.607
+sge_top,setup_slack_ns,0.004862
+sge_top,synth_cells,29940
 sge_top,timed_endpoints,53608
 sge_top,wire_length_um,860611

@@ -37,6 +37,14 @@ No.    Survivor                      Harness           Verdict     Control fails
        high outside reset
 =====  ============================  ================  ==========  =====================
 
+Since commit d40279d (the top's control register gates) the command draws
+a different 30 from the changed RTL. Survivor 4 is now proved equivalent by
+the command itself and redrawn, survivor 11 is numbered 12, and survivors
+0, 1 and 5 are unchanged, so 26 of 30 are caught and the draw meets its
+85% bar. No bench or test changed, and survivor 5 is still masked only under
+the unproved assumption below. The proofs above ran again on that RTL and
+all passed.
+
 Times are from one ``make mutant-proofs`` run on three cores (9 min 4 s in
 all, at commit f164c31 with the harnesses of survivors 4, 5 and 11 added, on a
 machine also running a release sign-off). ``m11_gather`` took 4 min 12 s and
