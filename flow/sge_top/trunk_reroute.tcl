@@ -28,8 +28,11 @@ write_def $trunk_def
 set failing [trunks_off_layers $trunk_def]
 puts "trunk_reroute: [llength $failing] trunk nets off M6 and M7 $failing"
 
-if {[llength $failing]} {
-  set block [ord::get_db_block]
+# A net can still jog on M5 after one new route, since the other wires stand
+# as the first attempt left them. On layout T22 one such net, routed once more
+# on the finished database, kept to M6 and M7, so each net gets three tries.
+set block [ord::get_db_block]
+for {set attempt 1} {$attempt <= 3 && [llength $failing]} {incr attempt} {
   foreach name $failing {
     set net [$block findNet $name]
     $net setNonDefaultRule NULL
@@ -40,6 +43,6 @@ if {[llength $failing]} {
 
   write_def $trunk_def
   set failing [trunks_off_layers $trunk_def]
-  puts "trunk_reroute: [llength $failing] trunk nets off M6 and M7 after routing them again $failing"
+  puts "trunk_reroute: [llength $failing] trunk nets off M6 and M7 after routing attempt $attempt $failing"
 }
 file delete $trunk_def
