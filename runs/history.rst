@@ -4,11 +4,13 @@ Project history
 RTL freeze
 ----------
 
-The RTL is frozen at commit 40f9538. It has changed once since the first
-freeze at ce5e2d0, in ``sge_clock_ctrl``, because a failing test showed that
-a ``START`` on the edge at which the clock hold ran out hung the layer
-(``runs/start_clock_gap.rst``). Any later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit ce5e2d0 and has changed three times since, each
+for a reason from a report or a failing test. Commit 40f9538 changed
+``sge_clock_ctrl``, because a ``START`` on the edge at which the clock hold
+ran out hung the layer (``runs/start_clock_gap.rst``). Commits 7e9196c and
+d40279d put the router link's data registers and the top's control registers
+behind clock gates, where the power breakdown named them with their idle
+power (``runs/idle_power_recovery.rst``).
 
 The four-lane variant of ``LANES`` was not built. An assertion holds
 ``LANES`` at 8, the count chosen from the first synthesis (29,414 cells a
@@ -77,6 +79,23 @@ where there is one.
   shift through every chain at both levels, trunk layers, cell mix, routed
   slice utilization, the cell breakdown, the slice port monitor, and the
   floorplan and scan targets.
+
+Releases 1.1 and 1.1.1 closed these items.
+
+- A scripted breakdown of the standard-cell power by kind, level and
+  threshold, in the idle and full-load windows at TT and SS (``make
+  power-breakdown``, ``runs/power_breakdown.rst``), and the targets against
+  release 1.0.2 (``make power-targets``), each seen to fail on bad inputs.
+- Idle power recovered at its causes, each gain measured: clock gates on the
+  router link's data registers and on the top's control registers, and a
+  threshold recovery stage on the routed database of each level. Idle
+  standard-cell power is 58% lower at TT and 45% lower at SS than release
+  1.0.2's, with every held figure held.
+- The top's mutant draw meets its bar (26 of 30), since the RTL of commit
+  d40279d changed the draw, and both levels pass the sign-off under the
+  release bars (run R8).
+- The weight-gradient output hold and the router link's worst input path,
+  measured and settled (``runs/top_port_paths.rst``).
 
 CI
 --

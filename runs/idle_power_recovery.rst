@@ -159,8 +159,8 @@ Against release 1.0.2, measured by the same breakdown (``make
 power-targets``, with the sign-off's extraction of each layout):
 
 =================================  ==========  ==========  ==========  ===========
-Figure                             1.0.2       1.1         S7, T22     Target
-                                   (S5, T17)   (S7, T21)
+Figure                             1.0.2       1.1         1.1.1       Target
+                                   (S5, T17)   (S7, T21)   (S7, T23)
 =================================  ==========  ==========  ==========  ===========
 Idle standard cells, TT            2.768 mW    1.594 mW    1.166 mW    at least
                                                (-42.4%)    (-57.9%)    20% lower
@@ -172,21 +172,26 @@ Idle share of full load, TT / SS   0.99% /     0.58% /     0.42% /     at most 1
                                    1.91%       1.22%       1.07%
 =================================  ==========  ==========  ==========  ===========
 
-On T22 the tree above the gates is 71% of the idle figure at TT (0.830 mW,
+The 1.1.1 figures come from release run R8 (layout T23). T22, the same
+netlist before one trunk net was routed again, read the same to 0.1 uW. On
+T23 the tree above the gates is 71% of the idle figure at TT (0.830 mW,
 0.666 mW of it at the top), and leakage is 66% of it at SS (1.54 mW, 1.03
 mW of it in the slices' logic).
 
-``make idle-power`` (the flow's parasitics) read 1.597 mW idle at TT, 0.18%
-above the breakdown. The two clock rows of the pending list moved with the
-new placement and tree of the top (``make flat-timing`` and ``make
-port-match`` on S7 and T21): the slice pins now take ``clk`` 286.0 to
-310.7 ps after the port at SS end of life, against 311.0 to 323.7 ps on T17,
-and the worst port register pair is 40.6 ps at ``u_slice2/rst_n``, against
-34.7 ps on T17, with slices 2, 5 and 6 over 30 ps. The pairs sit on two
-trees that meet only at the slice pin, and the tree builder sets the pins
-anew with each placement (``runs/top_clock_port_match.rst``); the recovery
-stages change no clock cell.
+``make idle-power`` (the flow's parasitics) read 1.1663 mW idle at TT on R8,
+0.03% above the breakdown. The two clock rows of the pending list moved with
+each new placement and tree of the top (``make flat-timing`` and ``make
+port-match``). On T21 the slice pins took ``clk`` 286.0 to 310.7 ps after
+the port at SS end of life and the worst port register pair was 40.6 ps. On
+T23 the pins take 316.4 to 327.1 ps, against 311.0 to 323.7 ps on T17 of
+release 1.0.2, so the latest is 3.4 ps later. The worst pair is 32.7 ps at
+``u_slice0/req_in_data[32]``, against 34.7 ps on T17. The tree stage of T22
+and T23, with 240 register sinks fewer, put every sink about 20 ps later.
+The pairs sit on two trees that meet only at the slice pin, and the tree
+builder sets the pins anew with each placement
+(``runs/top_clock_port_match.rst``). The threshold recovery stages change no
+clock cell.
 
-The release run R6 rebuilt both layouts from a clean checkout of commit
-b6cc8e0, cell for cell as S7 and T21, and its own checks gave the same
-power, flat timing and port figures (``runs/release.rst``).
+The release runs rebuilt both levels from clean checkouts, R6 as S7 and T21
+and R8 as S7 and T23, and their own checks gave the same power, flat timing
+and port figures as those layouts (``runs/release.rst``).

@@ -2,22 +2,102 @@ Release runs
 ============
 
 Each release is named at a commit and judged by the sign-off command under
-the release bars. None of them is signed off, because the top fails the
-mutant draw each time (25 of 30 caught, 26 needed).
+the release bars. Release 1.1.1 is the first with ``SIGNOFF PASS`` at both
+levels. Every earlier top failed the mutant draw alone (25 of 30 caught, 26
+needed).
 
 =======  ========  =========================  ========  =====  ==============
 Release  Commit    Release run                Layouts   Slice  Top
 =======  ========  =========================  ========  =====  ==============
+1.1.1    d71adec   R8, 94 minutes             S7, T23   PASS   PASS
 1.1      b6cc8e0   R6, 101 minutes            S7, T21   PASS   FAIL (mutants)
 1.0.2    a07e6d5   R5, 93 minutes             S5, T17   PASS   FAIL (mutants)
 1.0.1    d010c37   R2                         S5, T11   PASS   FAIL (mutants)
 1.0      8f480c3   runs at commit 2af2162     S5, T11   PASS   FAIL (mutants)
 =======  ========  =========================  ========  =====  ==============
 
-At every release the slice passes on 29 checks and the top on 29 of its 30.
+At every release the slice passes on 29 checks, and the top on 29 of its 30
+until release 1.1.1, where it passes all 30.
 An earlier run of 1.0.2, R4 on commit f164c31, gave the same verdicts on
 layout T16, whose trunks the check then missed. Release 1.0.2 stays buildable
 from its commit, a07e6d5.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 adds one change of RTL to release 1.1, the clock gates of the
+top's control registers (commit d40279d), which take the idle standard-cell
+power from 1.594 to 1.166 mW at TT and from 2.680 to 2.345 mW at SS
+(``runs/idle_power_recovery.rst``).
+
+The first release run, R7 on a clean clone of commit fe48d54 (layouts S7
+and T22, 91 minutes), gave ``SIGNOFF PASS`` at both levels, but one of the
+own checks that follow failed. One trunk net of the top,
+``clknet_0__13909_`` below the clock gate of the request crossbar's group
+queue entry 4, runs 100 um along the spine on M6 and M7 but jogged on M5 at
+15 places, 0.1 to 0.2 um each, where its M6 run steps between tracks. That
+made 1.6 um off its layers against 1.5 um allowed for its five pins. The
+routed ECO stage had routed it once more without its non-default rule, with
+the same result, and a second new route on the finished database kept it to
+M6 and M7. The stage now gives such a net up to three new routes (commit
+d71adec), and on T23 the second one passed.
+
+R8 ran ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=4`` on a clean
+clone of commit d71adec, with ``build/`` empty, from 14:24 to 15:58
+(94 minutes). Its layouts are those of runs S7 and T23, byte for byte in
+their DEF::
+
+    SIGNOFF PASS sge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        36 of 36 items passed, 321 s
+    PASS  mutants      2 of 2 items passed, 879 s
+            pass all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    PASS  ir           2 of 2 items passed, 1202 s
+    PASS  drc          3 of 3 items passed, 3082 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant draw passes because the changed RTL changed the draw, not because
+a test improved. The command now proves the release's survivor 4 equivalent
+and draws another mutant in its place, which the bench catches, so 26 of 30
+are caught (86.7%, 85% needed). Survivors 0, 1, 5 and 12 (the release's 11)
+remain, as in ``runs/top_mutants_proofs.rst``. The top's setup is +4.9 ps at
+SS end of life (``u_req_xbar.u_queue.count[2]`` into
+``u_req_xbar.req_in_data[393]``) and its hold +13.2 ps at FF, with the slice
+at +5.3 and +12.4 ps as before. The top's drop is 0.88% on VDD and 0.75% on VSS.
+Coverage is 99.9% of lines and 97.8% of branches, since the gated registers
+keep hold arms that only scan shift reaches. The top's record was renewed
+on T22 ahead of R7 (commit fe48d54), and ``record`` passed at both levels.
+
+The own checks that followed:
+
+==============================  =================================================
+Check                           R8
+==============================  =================================================
+``flat-timing``                 setup +5.0 / +63.6 ps, hold +12.4 / +12.4 ps
+                                (end of life / fresh), insertion 634.9 ps,
+                                spread 52.5 ps
+``port-match``                  32.7 ps at ``u_slice0/req_in_data[32]``
+                                (listed miss, 34.7 ps in release 1.0.2)
+``idle-power``                  0.418% of full load
+``power-breakdown``             idle 1.166 mW at TT and 2.345 mW at SS, full
+                                load 275.6 and 219.3 mW, sum within 0.03% of
+                                ``idle-power``, ten bad inputs fail
+``power-targets``               all six met: idle -57.9% at TT and -45.3% at
+                                SS, full load lower at both corners
+``ir-sum``                      1.42% on VDD, 1.30% on VSS
+``cell-mix-*``                  SLVT 0%, hold buffers 2.87% (slice) and 4.94%
+                                (top) of cell area
+scan shift, ``xcheck``          every chain at its traced length; no unknown
+                                control output after reset, 105 gates closed
+``slice-utilization``           61.68%
+clock layers                    slice 16 trunk nets, top 172 (``clk``) and 5
+                                (``ring_clk``), all on their layers
+feed points, cell breakdown     pass
+==============================  =================================================
+
+``make views-check``, which ``make signoff`` does not run, read the top's
+slow view back on all 3,040 arcs within 1% or 0.5 ps on R7 and on R8.
 
 Release 1.1
 -----------

@@ -437,6 +437,56 @@ that decided something follow the table.
      - 0
      - 0
      - 
+   * - R7
+     - fe48d54 (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S7, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 
+   * - R7
+     - fe48d54 (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T22, SIGNOFF PASS; own clock layer check failed on one trunk net
+     - +4.9
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
+   * - T23
+     - d71adec
+     - top
+     - GDS on S7's views, trunk nets routed again up to three times; every trunk on M6 and M7
+     - +4.9 (sign-off slack)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
+   * - R8
+     - d71adec (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S7, SIGNOFF PASS (release 1.1.1)
+     - +5.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 
+   * - R8
+     - d71adec (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T23, SIGNOFF PASS (release 1.1.1)
+     - +4.9
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
 
 Records
 -------
@@ -465,8 +515,8 @@ Records
   reports of the statement of work, on run C1's layouts.
 - ``release.rst``: the release runs of the sign-off command at both levels,
   for release 1.0, release 1.0.1 (run R2), release 1.0.2 (run R5, with
-  the top laid out again as run T17) and release 1.1 (run R6, layouts S7
-  and T21).
+  the top laid out again as run T17), release 1.1 (run R6, layouts S7
+  and T21) and release 1.1.1 (run R8, layouts S7 and T23).
 - ``slice_timing_in_place.rst``: the slice's inner paths in flat timing
   against its own sign-off, and the flat runs brought to the sign-off's
   extraction and timer reading.
@@ -488,7 +538,7 @@ Records
   in the idle and full-load windows at TT and SS.
 - ``idle_power_recovery.rst``: the causes of the idle power, the router
   link's clock gates, the threshold recovery, the tree trials and the top's
-  control register gates, runs T18 to T22.
+  control register gates, runs T18 to T23.
 - ``top_port_paths.rst``: the weight-gradient output hold and the router
   link's worst input path on run T17 and the earlier top layouts.
 - ``signoff.csv``: the figures that the sign-off command recorded

@@ -229,3 +229,14 @@ for the fixed RTL moved the worst pair from 50.7 ps (T11) into 31.1 to
 30 ps (T12) and the gate copies with delay buffers ahead of early registers
 (T13) stay out of the design, and both budgets stay open in
 ``signoff/pending``.
+
+Release 1.1 (layout T21) read 40.6 ps at ``u_slice2/rst_n`` with the pins
+at about 247 to 269 ps. On T22, the top laid out again with the control
+register gates of commit d40279d, the tree stage put every sink about 20 ps
+later (279.7 to 548.9 ps against 258.6 to 531.0 ps at the tree stage), so
+the pins moved to 274 to 283 ps and the worst pair to 32.7 ps at
+``u_slice0/req_in_data[32]``, with slice 5 at 30.8 ps and the other six
+within 19.4 to 29.8 ps (``make flat-timing`` and ``make port-match`` on S7
+and T22). The latest pin is 3.5 ps later than on T17, and the worst pair
+2.0 ps closer. T23, the layout of release 1.1.1 (run R8), reads the same
+pairs and its pins at 316.4 to 327.1 ps.
