@@ -68,18 +68,39 @@ def read_run(path, clock, limits):
     if clock:
         for name in ("clk", "ring_clk"):
             insertion = one(rf"^insertion_max {name} {NUMBER}$", f"insertion_max {name}")
+            earliest = one(rf"^insertion_min {name} {NUMBER}$", f"insertion_min {name}")
             skew = one(rf"^skew {name} {NUMBER}$", f"skew {name}")
-            registers = one(rf"^registers {name} (\d+)$", f"registers {name}")
-            macros = one(rf"^macro_clock_pins {name} (\d+.*)$", f"macro_clock_pins {name}")
-            if None in (insertion, skew, registers):
+            registers = one(rf"^register_clock_pins {name} (\d+) min {NUMBER} max {NUMBER}$",
+                            f"register_clock_pins {name}")
+            macros = one(rf"^macro_clock_pins {name} (\d+)(?: min {NUMBER} max {NUMBER})?$",
+                         f"macro_clock_pins {name}")
+            sinks = one(rf"^sinks {name} (\d+)$", f"sinks {name}")
+            if None in (insertion, earliest, skew, registers, macros, sinks):
                 continue
-            run[name] = (float(insertion), float(skew), int(registers), macros)
-            if int(registers) == 0:
+            run[name] = (float(insertion), float(skew), int(registers[0]), int(macros[0]))
+            expected = limits["macro_pins"].get(name, 0)
+            if int(registers[0]) == 0:
                 faults.append(f"{name} reaches no register")
-            if float(insertion) > limits["insertion"]:
-                faults.append(f"{name} insertion {float(insertion):.1f} ps > {limits['insertion']} ps")
-            if float(skew) > limits["skew"]:
-                faults.append(f"{name} skew {float(skew):.1f} ps > {limits['skew']} ps")
+            if int(macros[0]) != expected:
+                faults.append(f"{name} reaches {macros[0]} SRAM clock pins, {expected} expected")
+            if int(sinks) != int(registers[0]) + int(macros[0]):
+                faults.append(f"{name}: {sinks} sinks are not the registers and SRAM pins together")
+
+            # The totals must span every sink, SRAM clock pins included
+            groups = [("registers", registers[1], registers[2])]
+            if int(macros[0]):
+                groups.append(("SRAM clock pins", macros[1], macros[2]))
+            latest = max(float(group[2]) for group in groups)
+            first = min(float(group[1]) for group in groups)
+            if abs(latest - float(insertion)) > 0.05 or abs(first - float(earliest)) > 0.05:
+                faults.append(f"{name} insertion {insertion} to {earliest} ps does not span its sinks "
+                              f"({first:.1f} to {latest:.1f} ps)")
+            for label, low, high in groups:
+                if float(high) > limits["insertion"]:
+                    faults.append(f"{name} {label} reached at {float(high):.1f} ps > {limits['insertion']} ps")
+            if latest - first > limits["skew"] or float(skew) > limits["skew"]:
+                faults.append(f"{name} skew {latest - first:.1f} ps > {limits['skew']} ps")
+            run[f"{name}_groups"] = groups
 
     # The script's own verdicts must agree with the figures
     if re.search(r"^FAIL ", text, re.MULTILINE) and not faults:
@@ -95,8 +116,15 @@ def main():
     parser.add_argument("--hold", type=float, default=0.0)
     parser.add_argument("--insertion", type=float, default=650.0)
     parser.add_argument("--skew", type=float, default=120.0)
+    parser.add_argument("--macro-pins", action="append", default=[], metavar="CLOCK=COUNT",
+                        help="SRAM clock pins that a clock must reach; 0 where not given")
     args = parser.parse_args()
-    limits = {"setup": args.setup, "hold": args.hold, "insertion": args.insertion, "skew": args.skew}
+    macro_pins = {}
+    for item in args.macro_pins:
+        clock, _, count = item.partition("=")
+        macro_pins[clock] = int(count)
+    limits = {"setup": args.setup, "hold": args.hold, "insertion": args.insertion, "skew": args.skew,
+              "macro_pins": macro_pins}
 
     failed = False
     for path in args.logs:
@@ -116,8 +144,10 @@ def main():
         for name in ("clk", "ring_clk"):
             if name in run:
                 insertion, skew, registers, macros = run[name]
-                print(f"  {name}: {registers} registers, insertion {insertion:.1f} ps, skew {skew:.1f} ps;"
-                      f" SRAM clock pins apart: {macros}")
+                print(f"  {name}: {registers} registers and {macros} SRAM clock pins,"
+                      f" insertion {insertion:.1f} ps, skew {skew:.1f} ps")
+                for label, low, high in run[f"{name}_groups"]:
+                    print(f"    {label}: {float(low):.1f} to {float(high):.1f} ps")
         for fault in faults:
             print(f"  FAIL {fault}")
         failed = failed or bool(faults)

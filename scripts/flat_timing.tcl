@@ -4,9 +4,9 @@
 # NETLISTS, TOP, TOP_SPEF, SLICE_SPEF (the slice at this corner), read for
 # each of SLICE_INSTANCES, SDC_IN, VIEW_CORNER, SGE_GRADE, SIGNOFF_MODE and
 # TIMER_SETTINGS (optional).
-# CLOCK_CHECK=1 adds insertion and skew. The limits in ps default to the
-# specification's and can be set by SETUP_LIMIT, HOLD_LIMIT, INSERTION_LIMIT
-# and SKEW_LIMIT.
+# CLOCK_CHECK=1 adds insertion and skew, and LINK_CHECK=1 the link margins.
+# The limits in ps default to the specification's and can be set by
+# SETUP_LIMIT, HOLD_LIMIT, INSERTION_LIMIT and SKEW_LIMIT.
 
 proc env_or {name default} {
   if {[info exists ::env($name)]} {
@@ -204,47 +204,73 @@ foreach {side item limit} [list max setup $setup_limit min hold $hold_limit] {
 }
 
 # Clock insertion and skew
-# Late arrival at each register clock pin, derates included. The SRAM clock
-# pins are reported apart and are not held to the limits. Clock gates are not
-# registers here and are left out.
+# Late arrival at every clock sink, derates included: each register clock pin
+# and each SRAM clock pin. The SRAMs are clocked from their own buffers beside
+# the leaf buffers, so their pins are also reported apart. Clock gates are not
+# sinks here and are left out.
 if {[env_or CLOCK_CHECK 0]} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set arrivals {}
+    set register_arrivals {}
     set macro_arrivals {}
     set levels {}
     foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
       set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
+      if {[regexp {^fake(ram|regfile)} $cell]} {
+        continue
+      }
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival]} {
         error "flat_timing: no arrival at [get_full_name $pin]"
       }
-      if {[regexp {^fake(ram|regfile)} $cell]} {
-        lappend macro_arrivals $arrival
-        continue
-      }
+      lappend register_arrivals $arrival
       lappend arrivals $arrival
       dict lappend levels [level_of [get_full_name $pin]] $arrival
     }
-    if {![llength $arrivals]} {
+
+    # SRAM clock pins
+    # all_registers gives only clock pins with a clock-to-output arc, which
+    # leaves out the register files' write clocks, so the macros' clock pins
+    # are taken from the macros themselves.
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+      foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {![sta::is_clock $pin]} {
+          continue
+        }
+        if {$name ni [lmap clock_object [get_property $pin clocks] {get_name $clock_object}]} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+          error "flat_timing: no arrival at [get_full_name $pin]"
+        }
+        lappend macro_arrivals $arrival
+        lappend arrivals $arrival
+        dict lappend levels [level_of [get_full_name $pin]] $arrival
+      }
+    }
+    if {![llength $register_arrivals]} {
       error "flat_timing: clock $name reaches no register"
     }
     set latest [tcl::mathfunc::max {*}$arrivals]
     set earliest [tcl::mathfunc::min {*}$arrivals]
-    puts "registers $name [llength $arrivals]"
-    dict for {level values} $levels {
-      puts [format "level %s %s %d min %.1f max %.1f" $name $level [llength $values] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-    }
-    puts [format "insertion_max %s %.1f" $name $latest]
-    puts [format "insertion_min %s %.1f" $name $earliest]
-    puts [format "skew %s %.1f" $name [expr {$latest - $earliest}]]
+    puts [format "register_clock_pins %s %d min %.1f max %.1f" $name [llength $register_arrivals] \
+      [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
     if {[llength $macro_arrivals]} {
       puts [format "macro_clock_pins %s %d min %.1f max %.1f" $name [llength $macro_arrivals] \
         [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     } else {
       puts "macro_clock_pins $name 0"
     }
+    dict for {level values} $levels {
+      puts [format "level %s %s %d min %.1f max %.1f" $name $level [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts "sinks $name [llength $arrivals]"
+    puts [format "insertion_max %s %.1f" $name $latest]
+    puts [format "insertion_min %s %.1f" $name $earliest]
+    puts [format "skew %s %.1f" $name [expr {$latest - $earliest}]]
     judge "insertion_max $name" $latest $insertion_limit max
     judge "skew $name" [expr {$latest - $earliest}] $skew_limit max
   }
@@ -318,6 +344,50 @@ if {[env_or CLOCK_CHECK 0]} {
     puts [format "port_match %s pairs %d unpaired_pins %d worst %.1f at %s top %s %.1f slice %s %.1f" \
       $instance $pairs $unpaired $worst $pin $top_register $top_arrival $slice_register $slice_arrival]
   }
+}
+
+# Link margins
+# The link budgets count from the mean clk arrival over the top's own
+# registers, each taken midway between its early and late arrival. The
+# earliest change at a wgrad_* pin after that mean is the hold that a
+# weight-update register clocked at the mean gets, and the worst setup from a
+# router_rx_* pin is what the block leaves the router beyond its budget.
+if {[env_or LINK_CHECK 0]} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {[level_of [get_full_name $pin]] ne "top"} {
+      continue
+    }
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    error "flat_timing: no top register for the link margins"
+  }
+  set mean [expr {$total / $count}]
+  puts [format "link_mean_arrival %d %.2f" $count $mean]
+
+  set earliest {}
+  foreach path [find_timing_paths -path_delay min -to [get_ports wgrad_*] -group_path_count 400 -endpoint_path_count 1] {
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    if {![llength $earliest] || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {![llength $earliest]} {
+    error "flat_timing: no path reaches a wgrad_* pin"
+  }
+  lassign $earliest arrival port
+  puts [format "link_wgrad_earliest %.2f after_mean %.2f %s" $arrival [expr {$arrival - $mean}] $port]
+
+  set paths [find_timing_paths -path_delay max -from [get_ports router_rx_*] -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "flat_timing: no path leaves a router_rx_* pin"
+  }
+  set path [lindex $paths 0]
+  puts [format "link_router_setup %.2f %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 puts "failures $::failures"
