@@ -42,8 +42,12 @@ FLAT_LOGS = $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).log)
 flat-parasitics-slice: $(FLAT_SLICE_SPEF_slow) $(FLAT_SLICE_SPEF_fast)
 flat-parasitics-top: $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast)
 
+# Every slice clocks 12 SRAM pins: the four single-port macros one each, the
+# four register files two each
+FLAT_MACRO_PINS = clk=96
+
 flat-timing: $(FLAT_LOGS)
-	$(PYTHON) scripts/flat_judge.py --clock $(FLAT_DIR)/slow_eol.log $(FLAT_LOGS)
+	$(PYTHON) scripts/flat_judge.py --macro-pins $(FLAT_MACRO_PINS) --clock $(FLAT_DIR)/slow_eol.log $(FLAT_LOGS)
 
 # Sign-off parasitics of each level
 $(FLAT_SLICE_SPEF_slow) $(FLAT_SLICE_SPEF_fast) &: build/slice/final.def signoff/sge_slice.toml signoff/sge_slice.limits.toml
@@ -81,6 +85,7 @@ define flat_run
 	@LIB_FILES="$(FLAT_LIBS_$(1))" NETLISTS="$(FLAT_DIR)/top.v $(FLAT_DIR)/slice.v" TOP=sge_top \
 	  TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) SLICE_SPEF=$(3) SLICE_INSTANCES="$(if $(6),$(6),$(FLAT_SLICES))" \
 	  SDC_IN=constraints/sge_top.sdc VIEW_CORNER=$(1) SGE_GRADE=$(2) SIGNOFF_MODE=func CLOCK_CHECK=$(5) \
+	  LINK_CHECK=$(if $(filter eol,$(2)),1,0) \
 	  TIMER_SETTINGS=$(FLAT_TIMER) \
 	  $(FLAT_PIN) $(LAYOUT_TOOL) -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(4).part 2>&1; \
 	  echo "exit_code $$?" >> $(4).part
@@ -101,9 +106,13 @@ $(FLAT_DIR)/fast_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_SPEF_fast) $(FLAT_TOP_SPEF_f
 # Bad inputs
 # A slice leaf clock net with 23 registers gets 60 times its wire capacitance
 # in every copy. Its registers then clock well after the rest, so skew over clk
-# must fail where the real run passes. A run that leaves one copy without
-# parasitics, and a log cut short, must fail as well.
+# must fail where the real run passes. The write clock net of one register
+# file gets 60 times its wire resistance in every copy, so that SRAM pin clocks
+# late while every register keeps its arrival, and insertion and skew must
+# fail. A run that leaves one copy without parasitics, and a log cut short,
+# must fail as well.
 FLAT_BAD_NET = clknet_leaf_126__04543_
+FLAT_BAD_MACRO_NET = u_owner\.u_loop\.g_macro\[0\]\.u_bank\.u_macro_wclk
 FLAT_BAD_DIR = $(FLAT_DIR)/selftest
 
 flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
@@ -117,21 +126,40 @@ flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
 	  { print }' $(FLAT_SLICE_SPEF_slow) > $(FLAT_BAD_DIR)/slice_slow.spef
 	@if cmp -s $(FLAT_SLICE_SPEF_slow) $(FLAT_BAD_DIR)/slice_slow.spef; then \
 	  echo "FAIL flat timing self-test: $(FLAT_BAD_NET) was not found in the slice parasitics"; exit 1; fi
+	NET='$(FLAT_BAD_MACRO_NET)' awk -v scale=60 ' \
+	  $$1 ~ /^\*[0-9]+$$/ && $$2 == ENVIRON["NET"] { id = $$1 } \
+	  $$1 == "*D_NET" { inside = ($$2 == id) } \
+	  inside && $$1 == "*RES" { resistors = 1 } \
+	  inside && $$1 == "*END" { resistors = 0 } \
+	  resistors && NF == 4 { $$4 = $$4 * scale } \
+	  { print }' $(FLAT_SLICE_SPEF_slow) > $(FLAT_BAD_DIR)/slice_slow_macro.spef
+	@if cmp -s $(FLAT_SLICE_SPEF_slow) $(FLAT_BAD_DIR)/slice_slow_macro.spef; then \
+	  echo "FAIL flat timing self-test: $(FLAT_BAD_MACRO_NET) was not found in the slice parasitics"; exit 1; fi
 	$(call flat_run,slow,eol,$(FLAT_BAD_DIR)/slice_slow.spef,$(FLAT_BAD_DIR)/slow_eol.log,1)
+	$(call flat_run,slow,eol,$(FLAT_BAD_DIR)/slice_slow_macro.spef,$(FLAT_BAD_DIR)/slow_eol_macro.log,1)
 	$(call flat_run,fast,fresh,$(FLAT_SLICE_SPEF_fast),$(FLAT_BAD_DIR)/no_parasitics.log,0,$(filter-out u_slice7,$(FLAT_SLICES)))
 	head -n 40 $(FLAT_DIR)/slow_eol.log > $(FLAT_BAD_DIR)/cut_short.log
 	@grep -q "^PASS skew clk " $(FLAT_DIR)/slow_eol.log || { \
 	  echo "FAIL flat timing self-test: skew over clk already fails on the real layout"; exit 1; }
 	@grep -E "^(level clk u_slice0|skew clk|FAIL skew)" $(FLAT_BAD_DIR)/slow_eol.log
 	@if ! grep -q "^FAIL skew clk " $(FLAT_BAD_DIR)/slow_eol.log || \
-	  $(PYTHON) scripts/flat_judge.py --clock $(FLAT_BAD_DIR)/slow_eol.log $(FLAT_BAD_DIR)/slow_eol.log \
-	  > $(FLAT_BAD_DIR)/judge_bad.log; then \
+	  $(PYTHON) scripts/flat_judge.py --macro-pins $(FLAT_MACRO_PINS) --clock $(FLAT_BAD_DIR)/slow_eol.log \
+	  $(FLAT_BAD_DIR)/slow_eol.log > $(FLAT_BAD_DIR)/judge_bad.log; then \
 	  echo "FAIL flat timing self-test: the loaded clock net passed"; exit 1; fi
+	@grep -E "^(register_clock_pins clk|macro_clock_pins clk|insertion_max clk|skew clk|FAIL)" $(FLAT_BAD_DIR)/slow_eol_macro.log
+	@if ! grep -q "^register_clock_pins clk .* max $$(sed -n 's/^register_clock_pins clk .* max //p' $(FLAT_DIR)/slow_eol.log)$$" \
+	  $(FLAT_BAD_DIR)/slow_eol_macro.log; then \
+	  echo "FAIL flat timing self-test: the loaded SRAM clock net moved the registers' latest arrival"; exit 1; fi
+	@if ! grep -q "^FAIL insertion_max clk " $(FLAT_BAD_DIR)/slow_eol_macro.log || \
+	  $(PYTHON) scripts/flat_judge.py --macro-pins $(FLAT_MACRO_PINS) --clock $(FLAT_BAD_DIR)/slow_eol_macro.log \
+	  $(FLAT_BAD_DIR)/slow_eol_macro.log > $(FLAT_BAD_DIR)/judge_macro.log; then \
+	  echo "FAIL flat timing self-test: the loaded SRAM clock net passed"; exit 1; fi
 	@if ! grep -q "^FAIL annotation " $(FLAT_BAD_DIR)/no_parasitics.log || \
 	  $(PYTHON) scripts/flat_judge.py $(FLAT_BAD_DIR)/no_parasitics.log > $(FLAT_BAD_DIR)/judge_missing.log; then \
 	  echo "FAIL flat timing self-test: a slice copy without parasitics passed"; exit 1; fi
-	@if $(PYTHON) scripts/flat_judge.py --clock $(FLAT_BAD_DIR)/cut_short.log $(FLAT_BAD_DIR)/cut_short.log \
-	  > $(FLAT_BAD_DIR)/judge_cut.log; then \
+	@if $(PYTHON) scripts/flat_judge.py --macro-pins $(FLAT_MACRO_PINS) --clock $(FLAT_BAD_DIR)/cut_short.log \
+	  $(FLAT_BAD_DIR)/cut_short.log > $(FLAT_BAD_DIR)/judge_cut.log; then \
 	  echo "FAIL flat timing self-test: a log cut short passed"; exit 1; fi
-	@grep -h "FAIL" $(FLAT_BAD_DIR)/judge_bad.log $(FLAT_BAD_DIR)/judge_missing.log $(FLAT_BAD_DIR)/judge_cut.log
-	@echo "PASS flat timing self-test: the loaded clock net fails skew, and a copy without parasitics and a log cut short fail"
+	@grep -h "FAIL" $(FLAT_BAD_DIR)/judge_bad.log $(FLAT_BAD_DIR)/judge_macro.log $(FLAT_BAD_DIR)/judge_missing.log \
+	  $(FLAT_BAD_DIR)/judge_cut.log
+	@echo "PASS flat timing self-test: the loaded clock net fails skew, the loaded SRAM clock net fails insertion with the registers unchanged, and a copy without parasitics and a log cut short fail"
