@@ -96,6 +96,9 @@ Releases 1.1 and 1.1.1 closed these items.
   release bars (run R8).
 - The weight-gradient output hold and the router link's worst input path,
   measured and settled (``runs/top_port_paths.rst``).
+- Insertion and spread judged over every clock sink of both levels, the
+  slices' 96 SRAM clock pins included, on the release layouts
+  (``runs/flat_clock_sinks.rst``).
 
 CI
 --
@@ -125,7 +128,8 @@ failed the two routed gates, which read setup on the layout tool's own
 extraction (-10.2 ps slice, -15.6 ps top) and are listed in
 ``signoff/pending`` since commit a81c245. The CI run of the landing at
 commit a759f51, on the CI machine, passed in 1,768 s (29.5 minutes), within
-the aim of 30.
+the aim of 30. The landing of release 1.1.1 (commit 69281fc) passed CI in
+1,893 s (31.6 minutes).
 
 Make targets
 ------------

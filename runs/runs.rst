@@ -487,6 +487,16 @@ that decided something follow the table.
      - 0
      - 0
      - 
+   * - F1
+     - f9068a4
+     - both
+     - ``make flat-timing`` on S7 and T23 rebuilt at 69281fc: insertion 634.9 ps and spread 52.5 ps over every clock sink, the 96 SRAM clock pins at 588.1 to 612.2 ps
+     - +5.0 (flat)
+     - 0
+     - +12.4 (FF)
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -541,5 +551,8 @@ Records
   control register gates, runs T18 to T23.
 - ``top_port_paths.rst``: the weight-gradient output hold and the router
   link's worst input path on run T17 and the earlier top layouts.
+- ``flat_clock_sinks.rst``: insertion and spread over every clock sink, the
+  SRAM clock pins included, and the link margins of the release layouts
+  (run F1).
 - ``signoff.csv``: the figures that the sign-off command recorded
   (``--record``), which it holds later runs to.
