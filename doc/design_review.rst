@@ -58,11 +58,10 @@ Findings
        included), 613 ps derated; top registers facing a slice branched at
        its clock pin and matched within 30 ps.
      - Flat timing across both levels at SS and FF, fresh and end of life,
-       with latest arrival and spread over every register (``make
-       flat-timing``: 616.2 ps and 64.3 ps on the layouts of run C1 with the
-       sign-off's extraction); the match of each pair that meets at a slice
-       pin (``make port-match``: worst 50.7 ps, over 30 ps, in the open
-       list).
+       with latest arrival and spread over every register and SRAM clock
+       pin (``make flat-timing``); the match of each pair that meets at a
+       slice pin (``make port-match``, over 30 ps and in the open list).
+       The README's Targets and results table gives both for the release.
    * - DR5
      - Bump-centre feed points on ASAP7's thin M9 read about 1.7% of drop at
        the top, over a 1.5% share.

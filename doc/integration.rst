@@ -9,7 +9,7 @@ interface document.
 Outline and pins
 ----------------
 
-The block is 529.9 by 331.3 um (run C1), a 1.6:1 rectangle, wider than tall.
+The block is 529.9 by 331.3 um, a 1.6:1 rectangle, wider than tall.
 Eight slices of 127.44 by 108.0 um sit in two rows of four with 4.05 um
 channels between them and at the die edge, and the crossbars fill the spine
 between the rows. Signals use M1 to M7, and M8 and M9 carry power only.
@@ -34,7 +34,9 @@ Clocks and resets
 ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``. In scan shift both run
 at 100 MHz. Both resets are asynchronous at the pins and synchronized inside,
 and each must stay low for at least 40 ns. They may be applied alone or
-together, in any order.
+together, in any order. A core reset ends every router packet and layer in
+flight: the router starts again with a header, and a cut layer sends no
+further beat and no ``tlast``.
 
 Memory contents are undefined after power-up and after a core reset. The
 host must load every index list, activation row and output-gradient row a
@@ -44,15 +46,17 @@ it adds into, before writing ``START``.
 Clock arrival and insertion
 ---------------------------
 
-The tile drives ``clk`` and ``ring_clk`` at the block's pins with no
-latency of its own assumed. Inside, at SS and end of life (``make
-flat-timing`` on the layouts of run C1, read with the sign-off's
-extraction), ``clk`` reaches the top's registers 563.5 to 616.2 ps after the
-pin and every register of both levels within 551.8 to 616.2 ps (insertion
-616.2 ps, spread 64.3 ps, against 650 and 120 ps). ``ring_clk``
-reaches its 98 registers 128.7 to 135.1 ps after its pin. The port budgets in
-the link table count from the mean arrival at the block's port registers, so
-the tile's own paths to and from the links see the budget as it stands.
+The tile drives ``clk`` and ``ring_clk`` at the block's pins with no latency
+of its own assumed. Inside, at SS and end of life (``make flat-timing``, run
+F1 on the release layouts, read with the sign-off's extraction), ``clk``
+reaches the top's registers 583.5 to 634.9 ps after the pin, the slices'
+registers 582.4 to 619.0 ps after it and the slices' 96 SRAM clock pins 588.1
+to 612.2 ps after it. Over all 44,581 clock sinks of both levels, the memories
+included, the insertion is 634.9 ps and the spread 52.5 ps, against 650 and
+120 ps. ``ring_clk`` reaches its 98 registers 153.0 to 157.7 ps after its pin.
+The port budgets in the link table count from the mean arrival at the block's
+port registers, so the tile's own paths to and from the links see the budget
+as it stands.
 
 Host sequence
 -------------
@@ -61,7 +65,11 @@ A layer runs as follows:
 
 1. Load the index lists, activation banks, output-gradient rows and
    accumulator rows over the router link.
-2. Write ``ENTRIES`` and ``ROWS``, then ``START``, over the register ring.
+2. Once the router has handed over the last beat of every load and
+   ``STATUS`` then reads ``LINK_BUSY`` low, write ``ENTRIES`` and ``ROWS``,
+   then ``START``, over the register ring. A ``START`` written while a router
+   command is served is ignored, and a command that reaches the link after
+   the ``START`` waits for the layer.
 3. Take the weight gradients from the weight-gradient link, ``ENTRIES``
    beats ending with ``tlast``.
 4. Poll ``STATUS`` until ``DONE``, then unload the accumulator rows, which
@@ -98,29 +106,23 @@ the routed top.
 
 The minimum output budget is 0 ps, so a weight-update register clocked at the
 mean arrival takes ``wgrad_*`` with whatever hold the block leaves after it.
-On run T21 (release 1.1 layouts, with the sign-off's extraction of runs S7 and
-T21) the earliest change on any ``wgrad_*`` pin comes:
+On the release layouts (run F1, ``make flat-timing``, ``link_*`` lines, with
+the sign-off's extraction of both levels) the earliest change on any
+``wgrad_*`` pin comes:
 
 ===============  ============  ===================  ==============  ====================
 Corner           Mean arrival  Earliest pin change  After the mean  Pin
 ===============  ============  ===================  ==============  ====================
-SS, end of life  519.78 ps     645.50 ps            +125.72 ps      ``wgrad_tdata[33]``
-FF, end of life  279.01 ps     352.06 ps            +73.05 ps       ``wgrad_tdata[16]``
+SS, end of life  540.62 ps     631.26 ps            +90.65 ps       ``wgrad_tdata[170]``
+FF, end of life  294.16 ps     349.83 ps            +55.67 ps       ``wgrad_tdata[33]``
 ===============  ============  ===================  ==============  ====================
 
 At FF the weight-update unit's capture registers must therefore meet their
-hold within 73.0 ps after the mean arrival, their own clock skew against it
-included. The sign-off reports these pins at +186.0 and +91.9 ps, since its
-timer takes the reference register's early arrival, and flat timing of both
-levels (runs S7 and T21) at +99.3 and +47.8 ps, since it takes the late
-arrival less the clock path shared with the output register. Neither figure is
-the margin over the mean.
-
-On release 1.0.2 (run T17) the pins changed only 28.3 ps after the mean at FF.
-The difference lies in the layout, not in the clock. On T21 the hold repair
-left 116 of the 290 output pins driven by delay cells, none on T17. The two
-earliest pins above are not among them, but their registers sit 94 and 69 um
-from the east edge, with two repeaters between the port buffer and the pin.
+hold within 55.6 ps after the mean arrival, their own clock skew against it
+included. The hold slack that the sign-off reports on these pins is larger,
+since its timer takes the reference register's early arrival, and so is
+flat timing's, since it takes the late arrival less the clock path shared
+with the output register. Neither figure is the margin over the mean.
 
 Router link inputs
 ~~~~~~~~~~~~~~~~~~
@@ -129,15 +131,13 @@ The router's 380 ps count from the same mean, and each input must hold from
 the mean arrival on. The inputs of the load unit's holding register
 (``u_link.u_load.high_word``) reach it through chains of hold buffers that
 meet this at FF and cost setup at SS. The register has its own clock gate
-(``u_link.u_load.u_high_gate``), so no enable mux sits in these paths. On run
-T21 (release 1.1 layouts) ``router_rx_tdata[77]``, the worst of them on
-release 1.0.2, passes five hold buffers instead of eight and has +94.0 ps of
-setup at SS end of life (+5.7 ps on run T17) and +42.6 ps of hold at FF.
+(``u_link.u_load.u_high_gate``), so no enable mux sits in these paths.
 
-The worst router input on T21 is ``router_rx_tvalid`` into the enable of the
-link's data gate (``u_link.u_data_gate``), with +18.1 ps of setup at SS end of
-life. The block therefore has about 18 ps of setup to lend the router beyond
-its 380 ps, against 5.7 ps on release 1.0.2.
+In flat timing of the release layouts (run F1) the worst router input is
+``router_rx_tvalid`` into ``u_link.u_load.remaining[0]``, with +28.5 ps of
+setup at SS end of life. Flat timing takes its reference register at the
+mean over the registers of both levels, not over the top's alone, so the
+sign-off's figure for this path can differ by a few ps.
 
 Power
 -----
@@ -152,14 +152,11 @@ within 1.8% at the top and 0.7% in each slice, 2.5% in all. While the engine
 idles every slice's clock tree is stopped at its root gate, and the idle
 standard-cell power is at most 15% of full load.
 
-The sign-off drop analysis feeds each net at 720 points on the M9 straps
-under the pads, which ``make power-sources-check`` holds to the layout. On the
-testbench's workload the block draws 180.7 mW (run C1): 10.3 mW in the top's
-standard cells and 21.3 mW for each slice, which is its standard cells'
-6.9 mW plus the specification's 14.4 mW for its eight memories. The static
-drop is 0.88% on VDD and 0.75% on VSS at the top and 0.55% in a slice, 1.42%
-and 1.30% summed. The idle standard-cell power is 0.99% of full load on the
-workload (``make idle-power``).
+The sign-off drop analysis feeds each net at 720 points on the M9 straps under
+the pads, which ``make power-sources-check`` holds to the layout. The README's
+Targets and results table gives the release's static drop at both levels and
+summed, its full-load power and its idle share of full load (``make
+power-targets``).
 
 Scan
 ----
@@ -197,8 +194,8 @@ Both levels are handed over as views written from their routed databases.
 ``make views`` writes them into ``build/views/slice`` and ``build/views/top``,
 and ``make views-slice`` or ``make views-top`` writes one level. A level's
 layout is built first only where its routed database is missing, so after
-``make all`` the views take about a minute and a half on four cores (79 to
-89 s in two runs on the layouts of run T11).
+``make all`` the views of both levels take under a minute on four cores (43 s
+on the release layouts, run F1).
 
 =====================  ==========================  ========================  ==============================================
 View                   ``make views-slice``        ``make views-top``        Corner or mode
@@ -233,9 +230,9 @@ The views leave out the 600 ps bounds from ``rst_n`` and ``ring_rst_n`` to
 their synchronizers, because a timing model keeps no path exception that ends
 inside the block. Both inputs appear with plain setup arcs, and the bounds
 stand in the mode constraints. The kit has one set of extraction rules, so a
-level's three parasitics files come from the same extraction. For the layouts
-of run T11 the top's three files are identical, and the slice's differ in
-five values of one net, by at most 0.5%.
+level's three parasitics files come from the same extraction. On the release
+layouts (run F1) the slice's three files differ in five values of one net, by
+at most 0.5%, and the top's in at most 28 values, by at most 6.2%.
 
 ``make views-check`` reads the top's SS view back against the routed top,
 timed nominal on the view's own parasitics and constraints. It compares every
@@ -249,18 +246,17 @@ arcs and a line that is no Liberty each fail the check.
 Both the view sessions and the read-back take the inputs of a gate that carry
 one signal one at a time, as the sign-off's timer does. The layout tool's
 timer would otherwise take them as switching together, which it judged
-differently while writing the view than while timing the routed top, and
-nine hold arcs of the router link asked up to 6.5 ps too much. On the layouts
-of run T11 every one of the 3,040 arcs matches: the worst differences are
-0.24 ps for setup, 0.01 ps for hold, 0.99 ps for clock-to-output and 0.00 ps
-for clock latency.
+differently while writing the view than while timing the routed top. On the
+release layouts (run F1) every one of the 3,040 arcs matches: the worst
+differences are 0.10 ps for setup, 0.01 ps for hold, 0.99 ps for
+clock-to-output and 0.00 ps for clock latency.
 
 Open items
 ----------
 
-The design is not signed off. The top's mutant draw catches 25 of 30 (26
-needed). The plan's clock budgets are missed: the crossbar stages and the
-slices' port registers are matched within 50.7 ps instead of 30 ps, and
-``clk`` reaches six slices' pins up to about 271 ps after the pin without
-derate instead of 250 ps. Insertion and spread over both levels meet their
-limits. The README lists every item with its run.
+Release 1.1.1 is signed off at both levels. Two clock budgets of the plan
+are missed: the match of the crossbar stages with the slices' port registers,
+and the arrival of ``clk`` at the slice pins without derate. Insertion and
+spread over every clock sink of both levels, SRAM clock pins included, meet
+their limits. The README's Open section gives each open item with its figure
+and run.

@@ -203,8 +203,8 @@ collect with nothing pending included. The node is free for a new access as
 soon as a write's acknowledge arrives; a new access accepted then starts once
 the acknowledge has fallen. The node takes the beat right after a write's
 header as its data, so a master sends the two beats of a packet on
-consecutive cycles, and leaves at least one idle cycle after a ring reset
-before its first header.
+consecutive cycles. After a ring reset the first header may come on the edge
+given under Resets below, and a header that comes earlier is dropped whole.
 
 A write takes effect exactly once, some ring cycles after its answer. A master
 that needs the order of two accesses waits for the first: a write is complete
@@ -225,13 +225,16 @@ REG    Name                Access  Fields
                                    ``LINK_BUSY`` (a router command is being
                                    served), bit 3 ``CLOCKS_ON``
 0x05   ``LAYER_CYCLES``    R       ``clk`` cycles from ``START`` to the last beat
-                                   of the last layer, saturating at 2^32-1
+                                   of the last layer, saturating at 2^32-1;
+                                   while a layer runs, the count so far
 0x06   ``STALL_CYCLES``    R       cycles in the last layer in which issue was
-                                   held while entries remained, saturating
+                                   held while entries remained, saturating;
+                                   while a layer runs, the count so far
 =====  ==================  ======  ================================================
 
 Other indices read zero, and writes to them or to read-only registers are
-ignored. ``CONTROL`` reads zero. A ``START`` is ignored unless no layer runs,
+ignored. Bits outside a register's fields are ignored when written and read
+zero. ``CONTROL`` reads zero. A ``START`` is ignored unless no layer runs,
 no router command is being served, 1 <= ``ENTRIES`` <= 1024 and 1 <= ``ROWS``
 <= 128. ``START`` clears ``DONE``, copies ``ENTRIES`` and ``ROWS`` for the
 layer (later writes take effect at the next ``START``) and sets ``RUNNING``.
@@ -279,7 +282,8 @@ and the ring half of the handshake. A reset of either domain alone also holds
 the other domain's half of the handshake in reset, and each half leaves reset
 only after the other domain's reset has ended and passed back through a
 synchronizer. A register access in flight is then lost, never performed
-twice, and an access raised before either reset is never answered.
+twice. A read result that waits in the node can still be collected until the
+core reset reaches the ring domain, and is lost after that.
 
 Each reset must stay low for at least 40 ns (43 ``clk`` cycles and 4
 ``ring_clk`` cycles). The core reset passes a two-stage synchronizer, one top
@@ -291,7 +295,11 @@ reset is synchronized, so ``router_rx_tready``, ``router_tx_tvalid`` and
 ``wgrad_tvalid`` fall within three ``clk`` edges after ``rst_n`` falls and
 stay low until the reset has ended and passed the synchronizer.
 ``ring_out_valid`` stays low during a ring reset in the same way. The first
-cycle after a reset has ended and been synchronized may carry a transfer.
+transfer may come on the third ``clk`` edge after ``rst_n`` rises, and a ring
+master's first header on the third ``ring_clk`` edge after ``ring_rst_n``
+rises. A release that falls close to an edge can take one edge more to pass
+the synchronizer, so a ring master that does not time its release against
+``ring_clk`` sends its first header on the fourth edge.
 
 A write whose acknowledge has already left the core when a core reset
 arrives completes and is performed once. Any request or acknowledge raised

@@ -159,12 +159,12 @@ specification.
   reset. With the core half's reset, each half holds the other in reset from
   power-up, and the model stops reaching any completed access.
 * An acknowledge that the core raised before a reset, and that reaches the ring
-  half before the reset does, still completes its access. That access was
-  performed before the reset and only once, and a collect in that window may
-  answer done. We read "an access raised before either reset is never answered"
-  as covering only acknowledges raised after the reset. The stricter reading
-  fails in the model on this window and on a ring reset that asserts on the
-  edge at which the acknowledge is taken.
+  half before the reset does, still completes its access, which was performed
+  before the reset and only once. A read result that waits in the node can
+  then be collected until the core reset reaches the ring domain, and is lost
+  after that (interface document, Resets). Leaving every access raised before
+  a reset unanswered fails in the model on this window and on a ring reset
+  that asserts on the edge at which the acknowledge is taken.
 * Under the model's clock ratio, a core reset of 34 cycles is the shortest that
   passes (33 fails), so the 43-cycle minimum leaves 9 cycles of margin for the
   handshake.

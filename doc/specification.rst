@@ -27,10 +27,9 @@ top         ``sge_top``    one                         M1 to M7         1.8%
 ==========  =============  ==========================  ===============  ==========
 
 ``sge_slice`` has one parameter, ``LANES``, whose default comes from the
-package constant ``SGE_LANES``. At 8 a slice takes one nonzero a cycle. At 4
-each lane does two samples in two cycles, the slice takes one nonzero every
-second cycle, and the top's issue control reads the same constant and raises
-issue every second cycle.
+package constant ``SGE_LANES``. Only 8 is built, and a slice takes one
+nonzero a cycle. An assertion in ``sge_slice`` holds ``LANES`` at 8, so a
+slice elaborated with any other value stops at its first clock edge.
 
 Arithmetic
 ----------
@@ -262,9 +261,10 @@ Counters
 Clock enables
   The top raises every ``ctrl_clock_en`` and its own stage enable while a
   layer runs, a router command is served, or the pipelines drain, and lowers
-  them eight cycles after the last demand. After raising them it waits four
-  cycles before sending a start or a request, so that the gated registers see
-  them. ``STATUS.CLOCKS_ON`` shows the enable.
+  them eight cycles after the last demand. A register access raises them
+  only through the layer of a ``START`` that is taken. After raising them the
+  top waits four cycles before sending a start or a request, so that the gated
+  registers see them. ``STATUS.CLOCKS_ON`` shows the enable.
 
   The same rule holds for each command, ``START`` through the ring and a load
   or unload on the router link. A command taken while the enables are up,
@@ -426,17 +426,15 @@ pins and 280 ps for the slice tree with its root gate, so the derated
 insertion is (250 + 280) x 1.157 = 613 ps against the 650 ps limit. The
 top's registers that face a slice branch at that slice's clock pin and are
 matched to its port registers within 30 ps, which keeps the spread over every
-register of both levels within 120 ps.
+clock sink of both levels, registers and SRAM clock pins, within 120 ps.
 
 The slice's timing views are written without derates, so that the top
 applies the grade once to the slice's arcs, and the tree builder takes each
-slice's own latency from its view. On the routed top (run T11 in ``runs/``),
-``clk`` reaches the slice pins at 281.6 to 313.2 ps and the top's registers at
-563.5 to 616.2 ps at SS end of life, read with the sign-off's extraction.
-Over every register of both levels the insertion is 616.2 ps and the spread
-64.3 ps. The slice pins miss their 250 ps budget by up to about 21 ps without
-derate, which the slices' own trees take back, and the crossbar stages meet
-their slices' port registers within 50.7 ps, not 30 ps.
+slice's own latency from its view. The routed figures of the release are in
+the README's Targets and results table. Insertion and spread over every clock
+sink of both levels meet their limits there, while the slice pins miss their
+250 ps budget and the crossbar stages miss the 30 ps match with their slices'
+port registers.
 
 Every clock net above the last buffer level runs on the trunk layers, M6 and
 M7 at the top and M5 and M6 in a slice. The check of the routed layout allows
@@ -468,7 +466,8 @@ its standard cells' workload power plus those figures. The slice's own drop
 analysis adds these figures to the power that the memories' Liberty views give
 on the workload (2.5, 2.5 and 4.9 mW a macro), so it counts 44.1 mW of memory
 power where the budget assumes 14.4 mW. That judges the slice with more
-current than the budget, and it still meets its 0.7% (0.55% in run S5).
+current than the budget, and it still meets its 0.7% (the README gives the
+release figure).
 
 A slice's current leaves it sideways on the top's M8 to the nearest bump
 columns, which can be 25 um from its centre, so M8 is as dense as its

@@ -83,3 +83,11 @@ registers (540.62 and 294.16 ps), the earliest change at a ``wgrad_*`` pin
 after it (+90.65 ps at ``wgrad_tdata[170]`` and +55.67 ps at
 ``wgrad_tdata[33]``), and the worst setup from a ``router_rx_*`` pin
 (+28.53 ps at SS, ``router_rx_tvalid`` into ``u_link.u_load.remaining[0]``).
+
+On the same layouts ``make views`` wrote the views of both levels in 43 s
+on four cores, and ``make views-check`` read the top's slow view back on all
+3,040 arcs (worst differences 0.10 ps for setup, 0.01 ps for hold, 0.99 ps
+for clock-to-output and 0.00 ps for clock latency). The slice's three
+parasitics views differ in five values of one net, by at most 0.5%, and the
+top's in 23 (typical) and 28 (fast) values, by at most 6.2%, against the
+slow view.
