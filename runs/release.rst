@@ -10,6 +10,7 @@ needed).
 Release  Commit    Release run                Layouts   Slice  Top
 =======  ========  =========================  ========  =====  ==============
 1.1.1    d71adec   R8, 94 minutes             S7, T23   PASS   PASS
+1.1.1    ef98a88   R9, 54 minutes             S7, T23   PASS   PASS
 1.1      b6cc8e0   R6, 101 minutes            S7, T21   PASS   FAIL (mutants)
 1.0.2    a07e6d5   R5, 93 minutes             S5, T17   PASS   FAIL (mutants)
 1.0.1    d010c37   R2                         S5, T11   PASS   FAIL (mutants)
@@ -98,6 +99,30 @@ feed points, cell breakdown     pass
 
 ``make views-check``, which ``make signoff`` does not run, read the top's
 slow view back on all 3,040 arcs within 1% or 0.5 ps on R7 and on R8.
+
+Run R9 ran ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=4`` again on a
+clean clone of commit ef98a88, whose flat timing judges insertion and spread
+over every clock sink with the SRAM clock pins (``flat_clock_sinks.rst``),
+from 23:30 to 00:24 (54 minutes) on another machine. Both levels gave
+``SIGNOFF PASS`` (slice 29 checks, top 30), with R8's figures to the 0.1 ps
+that R8 recorded: top setup 4.865 ps, hold 13.181 ps, power 179.61 mW, mutants 26 of 30, and its
+DEF files are byte for byte those of run F1. Of the own checks only the
+listed port register match failed (32.7 ps). Flat timing passed over all
+44,581 clock sinks (insertion 634.9 ps, spread 52.5 ps, the 96 SRAM clock
+pins at 588.1 to 612.2 ps), and idle power, power targets, the summed drop,
+cell mix, scan shift, ``xcheck``, utilization, trunk layers, feed points and
+the cell breakdown passed with R8's figures.
+
+::
+
+    SIGNOFF PASS sge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        36 of 36 items passed, 211 s
+    PASS  mutants      2 of 2 items passed, 667 s
+            all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 1604 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Release 1.1
 -----------

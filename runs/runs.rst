@@ -497,6 +497,26 @@ that decided something follow the table.
      - 
      - 
      - 
+   * - R9
+     - ef98a88 (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S7, SIGNOFF PASS (release 1.1.1 again, every clock sink judged)
+     - +5.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 
+   * - R9
+     - ef98a88 (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T23, SIGNOFF PASS (release 1.1.1 again, every clock sink judged)
+     - +4.9
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
 
 Records
 -------

@@ -496,3 +496,15 @@ Not settled on T21
 - The weight-update unit's own hold need is still not given in the
   specification, so whether 73.0 ps at FF suffices is not settled.
 - Both readings are at end of life. TT and the fresh grade were not read.
+
+Release 1.1.1 layouts (run F1)
+------------------------------
+
+``make flat-timing`` now prints these margins itself at SS and FF end of
+life, from the flat session's mean over the top's registers. On layouts S7
+and T23 (run F1, ``runs/flat_clock_sinks.rst``) the earliest ``wgrad_*``
+change comes 90.65 ps after the mean at SS (``wgrad_tdata[170]``) and
+55.67 ps after it at FF (``wgrad_tdata[33]``), and the worst router input is
+``router_rx_tvalid`` into ``u_link.u_load.remaining[0]`` at +28.53 ps of
+setup at SS. These are flat figures, not the sign-off's, and the paths were
+not traced cell by cell as above.
