@@ -129,7 +129,10 @@ extraction (-10.2 ps slice, -15.6 ps top) and are listed in
 ``signoff/pending`` since commit a81c245. The CI run of the landing at
 commit a759f51, on the CI machine, passed in 1,768 s (29.5 minutes), within
 the aim of 30. The landing of release 1.1.1 (commit 69281fc) passed CI in
-1,893 s (31.6 minutes).
+1,893 s (31.6 minutes). On a clean clone of commit 340f150, with an empty
+``HOME`` on the machine of run R9, ``.ci/run`` took 17.7 minutes, with 33
+steps passed and 1 listed miss (the port register match); the flat
+self-test, now with the SRAM clock net, took 41 s of it.
 
 Make targets
 ------------
