@@ -88,8 +88,11 @@ foreach grade_name $grade_typical_only {
 
 # Transition limits in ps
 # The kit allows 320 ps on cells and 227 ps on the fakeram pins, so these only tighten.
+# The clock-path limit is also left in a global for the layout's own reading
+# of clock pins, since the timer's limit check reads only the design-wide one.
+set ::grade_clock_transition 60
 set_max_transition 100 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+set_max_transition -clock_path $::grade_clock_transition [all_clocks]
 
 puts [format "grade: %s at %s, data late %.4f, clock late %.4f, early %.2f, macros %.4f/%.2f" \
   $::sge_grade $grade_corner $grade_data_late $grade_clock_late $grade_early $grade_macro_late $grade_macro_early]

@@ -102,6 +102,23 @@ def read_run(path, clock, limits):
                 faults.append(f"{name} skew {latest - first:.1f} ps > {limits['skew']} ps")
             run[f"{name}_groups"] = groups
 
+        # Clock-path transition over every clock pin of both levels
+        pins = one(rf"^clock_transition_pins (\d+) top (\d+) slices (\d+) limit {NUMBER}$", "clock_transition_pins")
+        worst = one(rf"^clock_transition_max {NUMBER} (\S+)$", "clock_transition_max")
+        if pins and worst:
+            count, top, slices, stated = int(pins[0]), int(pins[1]), int(pins[2]), float(pins[3])
+            run["clock_transition"] = (float(worst[0]), worst[1], count)
+            sinks = sum(run[name][2] + run[name][3] for name in ("clk", "ring_clk") if name in run)
+            if count != top + slices or top == 0 or slices == 0:
+                faults.append(f"clock transition read at {count} pins ({top} top, {slices} slices)")
+            elif count < sinks:
+                faults.append(f"clock transition read at {count} pins, fewer than the {sinks} clock sinks")
+            if abs(stated - limits["clock_transition"]) > 0.05:
+                faults.append(f"the constraints' clock-path limit is {stated} ps, {limits['clock_transition']} expected")
+            if float(worst[0]) > limits["clock_transition"]:
+                faults.append(f"clock transition {float(worst[0]):.2f} ps at {worst[1]} > "
+                              f"{limits['clock_transition']} ps")
+
     # The script's own verdicts must agree with the figures
     if re.search(r"^FAIL ", text, re.MULTILINE) and not faults:
         faults.append("the script reports a FAIL that the figures do not show")
@@ -116,6 +133,8 @@ def main():
     parser.add_argument("--hold", type=float, default=0.0)
     parser.add_argument("--insertion", type=float, default=650.0)
     parser.add_argument("--skew", type=float, default=120.0)
+    parser.add_argument("--clock-transition", type=float, default=60.0,
+                        help="clock-path transition limit in ps, the constraints' own")
     parser.add_argument("--macro-pins", action="append", default=[], metavar="CLOCK=COUNT",
                         help="SRAM clock pins that a clock must reach; 0 where not given")
     args = parser.parse_args()
@@ -124,7 +143,7 @@ def main():
         clock, _, count = item.partition("=")
         macro_pins[clock] = int(count)
     limits = {"setup": args.setup, "hold": args.hold, "insertion": args.insertion, "skew": args.skew,
-              "macro_pins": macro_pins}
+              "clock_transition": args.clock_transition, "macro_pins": macro_pins}
 
     failed = False
     for path in args.logs:
@@ -148,6 +167,9 @@ def main():
                       f" insertion {insertion:.1f} ps, skew {skew:.1f} ps")
                 for label, low, high in run[f"{name}_groups"]:
                     print(f"    {label}: {float(low):.1f} to {float(high):.1f} ps")
+        if "clock_transition" in run:
+            worst, pin, count = run["clock_transition"]
+            print(f"  clock transition over {count} clock pins: worst {worst:.2f} ps at {pin}")
         for fault in faults:
             print(f"  FAIL {fault}")
         failed = failed or bool(faults)

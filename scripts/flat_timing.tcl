@@ -4,7 +4,8 @@
 # NETLISTS, TOP, TOP_SPEF, SLICE_SPEF (the slice at this corner), read for
 # each of SLICE_INSTANCES, SDC_IN, VIEW_CORNER, SGE_GRADE, SIGNOFF_MODE and
 # TIMER_SETTINGS (optional).
-# CLOCK_CHECK=1 adds insertion and skew, and LINK_CHECK=1 the link margins.
+# CLOCK_CHECK=1 adds insertion, skew and clock-path transition, and
+# LINK_CHECK=1 the link margins.
 # The limits in ps default to the specification's and can be set by
 # SETUP_LIMIT, HOLD_LIMIT, INSERTION_LIMIT and SKEW_LIMIT.
 
@@ -344,6 +345,42 @@ if {[env_or CLOCK_CHECK 0]} {
     puts [format "port_match %s pairs %d unpaired_pins %d worst %.1f at %s top %s %.1f slice %s %.1f" \
       $instance $pairs $unpaired $worst $pin $top_register $top_arrival $slice_register $slice_arrival]
   }
+}
+
+# Clock-path transition
+# Every leaf pin of the clock networks, at both levels, against the
+# constraints' clock-path limit. The timer's own limit check reads only the
+# design-wide limit, so the pins are read one by one.
+if {[env_or CLOCK_CHECK 0]} {
+  if {![info exists ::grade_clock_transition] || ![string is double -strict $::grade_clock_transition]} {
+    error "flat_timing: the constraints give no clock-path transition limit"
+  }
+  set transitions {}
+  set counts [dict create top 0 slices 0]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
+      continue
+    }
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      error "flat_timing: no transition at [get_full_name $pin]"
+    }
+    lappend transitions [list [get_full_name $pin] [expr {max($rise, $fall)}]]
+    dict incr counts [expr {[level_of [get_full_name $pin]] eq "top" ? "top" : "slices"}]
+  }
+  if {![llength $transitions]} {
+    error "flat_timing: no pin on a clock network"
+  }
+  set transitions [lsort -real -decreasing -index 1 $transitions]
+  puts [format "clock_transition_pins %d top %d slices %d limit %.1f" [llength $transitions] \
+    [dict get $counts top] [dict get $counts slices] $::grade_clock_transition]
+  foreach row [lrange $transitions 0 4] {
+    puts [format "clock_transition_pin %.2f %s" [lindex $row 1] [lindex $row 0]]
+  }
+  lassign [lindex $transitions 0] worst_pin worst_transition
+  puts [format "clock_transition_max %.2f %s" $worst_transition $worst_pin]
+  judge "clock_transition" $worst_transition $::grade_clock_transition max
 }
 
 # Link margins

@@ -78,5 +78,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_FILLCELL_TCL = tools/routed_eco.tcl
 # LVT cells that timing does not need go to their RVT twins on the routed
 # database, since the slice idles with its clock gated and leakage dominates.
-export ROUTED_ECO_STEPS = $(SLICE_FLOW)/leakage_recovery.tcl
+# Clock pins are then read against the clock-path transition limit.
+export ROUTED_ECO_STEPS = $(SLICE_FLOW)/leakage_recovery.tcl $(SLICE_FLOW)/clock_transition.tcl
 export LEVEL_SDC = $(SLICE_SDC)

@@ -108,9 +108,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Routing
 # The router's last markers and hold on extracted wires are mended on the
 # routed database before fill, trunk nets that left M6 and M7 are routed
-# again, and LVT cells that timing does not need go to their RVT twins.
+# again, LVT cells that timing does not need go to their RVT twins, and clock
+# pins are read against the clock-path transition limit.
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/tools/routed_eco.tcl
-export ROUTED_ECO_STEPS = $(TOP_FLOW_DIR)/trunk_reroute.tcl $(PROJECT_ROOT)/flow/sge_slice/leakage_recovery.tcl
+export ROUTED_ECO_STEPS = $(TOP_FLOW_DIR)/trunk_reroute.tcl $(PROJECT_ROOT)/flow/sge_slice/leakage_recovery.tcl \
+  $(PROJECT_ROOT)/flow/sge_slice/clock_transition.tcl
 export LEVEL_SDC = $(TOP_SDC)
 export LEAKAGE_BOUNDARY_BLOCKS = sge_slice
 export CLOCK_LAYERS_CHECK = $(PROJECT_ROOT)/scripts/check_clock_layers.py
