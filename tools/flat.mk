@@ -109,7 +109,8 @@ $(FLAT_DIR)/fast_%.log: $(FLAT_INPUTS) $(FLAT_SLICE_SPEF_fast) $(FLAT_TOP_SPEF_f
 # must fail where the real run passes. The write clock net of one register
 # file gets 60 times its wire resistance in every copy, so that SRAM pin clocks
 # late while every register keeps its arrival, and insertion and skew must
-# fail. A run that leaves one copy without parasitics, and a log cut short,
+# fail, and the transition at the end of that net must break the clock-path
+# limit. A run that leaves one copy without parasitics, and a log cut short,
 # must fail as well.
 FLAT_BAD_NET = clknet_leaf_126__04543_
 FLAT_BAD_MACRO_NET = u_owner\.u_loop\.g_macro\[0\]\.u_bank\.u_macro_wclk
@@ -146,7 +147,7 @@ flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
 	  $(PYTHON) scripts/flat_judge.py --macro-pins $(FLAT_MACRO_PINS) --clock $(FLAT_BAD_DIR)/slow_eol.log \
 	  $(FLAT_BAD_DIR)/slow_eol.log > $(FLAT_BAD_DIR)/judge_bad.log; then \
 	  echo "FAIL flat timing self-test: the loaded clock net passed"; exit 1; fi
-	@grep -E "^(register_clock_pins clk|macro_clock_pins clk|insertion_max clk|skew clk|FAIL)" $(FLAT_BAD_DIR)/slow_eol_macro.log
+	@grep -E "^(register_clock_pins clk|macro_clock_pins clk|insertion_max clk|skew clk|clock_transition_max|FAIL)" $(FLAT_BAD_DIR)/slow_eol_macro.log
 	@if ! grep -q "^register_clock_pins clk .* max $$(sed -n 's/^register_clock_pins clk .* max //p' $(FLAT_DIR)/slow_eol.log)$$" \
 	  $(FLAT_BAD_DIR)/slow_eol_macro.log; then \
 	  echo "FAIL flat timing self-test: the loaded SRAM clock net moved the registers' latest arrival"; exit 1; fi
@@ -154,6 +155,12 @@ flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
 	  $(PYTHON) scripts/flat_judge.py --macro-pins $(FLAT_MACRO_PINS) --clock $(FLAT_BAD_DIR)/slow_eol_macro.log \
 	  $(FLAT_BAD_DIR)/slow_eol_macro.log > $(FLAT_BAD_DIR)/judge_macro.log; then \
 	  echo "FAIL flat timing self-test: the loaded SRAM clock net passed"; exit 1; fi
+	@grep -q "^PASS clock_transition " $(FLAT_DIR)/slow_eol.log || { \
+	  echo "FAIL flat timing self-test: clock-path transition already fails on the real layout"; exit 1; }
+	@if ! grep -q "^FAIL clock_transition " $(FLAT_BAD_DIR)/slow_eol_macro.log || \
+	  ! grep -q "FAIL clock transition .* at u_slice[0-7]/u_owner\.u_loop\.g_macro\[0\]\.u_bank\." \
+	  $(FLAT_BAD_DIR)/judge_macro.log; then \
+	  echo "FAIL flat timing self-test: the loaded SRAM clock net passed the clock-path transition limit"; exit 1; fi
 	@if ! grep -q "^FAIL annotation " $(FLAT_BAD_DIR)/no_parasitics.log || \
 	  $(PYTHON) scripts/flat_judge.py $(FLAT_BAD_DIR)/no_parasitics.log > $(FLAT_BAD_DIR)/judge_missing.log; then \
 	  echo "FAIL flat timing self-test: a slice copy without parasitics passed"; exit 1; fi
@@ -162,4 +169,4 @@ flat-timing-selftest: $(FLAT_DIR)/slow_eol.log
 	  echo "FAIL flat timing self-test: a log cut short passed"; exit 1; fi
 	@grep -h "FAIL" $(FLAT_BAD_DIR)/judge_bad.log $(FLAT_BAD_DIR)/judge_macro.log $(FLAT_BAD_DIR)/judge_missing.log \
 	  $(FLAT_BAD_DIR)/judge_cut.log
-	@echo "PASS flat timing self-test: the loaded clock net fails skew, the loaded SRAM clock net fails insertion with the registers unchanged, and a copy without parasitics and a log cut short fail"
+	@echo "PASS flat timing self-test: the loaded clock net fails skew, the loaded SRAM clock net fails insertion and clock-path transition with the registers unchanged, and a copy without parasitics and a log cut short fail"

@@ -203,7 +203,7 @@ slice_SDC    = constraints/sge_slice.sdc
 slice_CONFIG = flow/sge_slice/config.mk
 slice_WORK   = build/slice
 slice_CTS_HOOKS    = flow/sge_slice/cts_pre.tcl flow/sge_slice/cts_post.tcl
-slice_FILL_HOOKS   = tools/routed_eco.tcl flow/sge_slice/leakage_recovery.tcl
+slice_FILL_HOOKS   = tools/routed_eco.tcl flow/sge_slice/leakage_recovery.tcl flow/sge_slice/clock_transition.tcl
 slice_IMAGE_RESOLUTION = 0.1
 slice_CLOCK_LAYERS = M5 M6
 slice_CLOCKS       = clk
@@ -224,7 +224,8 @@ top_IMAGE_LEFS = build/slice/abstract/sge_slice.lef
 top_IMAGE_RESOLUTION = 0.3
 top_CLOCK_LAYERS = M6 M7
 top_CLOCKS       = clk ring_clk
-top_FILL_HOOKS = tools/routed_eco.tcl flow/sge_top/trunk_reroute.tcl scripts/check_clock_layers.py flow/sge_slice/leakage_recovery.tcl
+top_FILL_HOOKS = tools/routed_eco.tcl flow/sge_top/trunk_reroute.tcl scripts/check_clock_layers.py flow/sge_slice/leakage_recovery.tcl \
+  flow/sge_slice/clock_transition.tcl
 
 $(eval $(call level_flow,top))
 
