@@ -48,12 +48,14 @@ Clock arrival and insertion
 
 The tile drives ``clk`` and ``ring_clk`` at the block's pins with no latency
 of its own assumed. Inside, at SS and end of life (``make flat-timing``, run
-F1 on the release layouts, read with the sign-off's extraction), ``clk``
-reaches the top's registers 583.5 to 634.9 ps after the pin, the slices'
-registers 582.4 to 619.0 ps after it and the slices' 96 SRAM clock pins 588.1
-to 612.2 ps after it. Over all 44,581 clock sinks of both levels, the memories
-included, the insertion is 634.9 ps and the spread 52.5 ps, against 650 and
+F2 on the release layouts, read with the sign-off's extraction), ``clk``
+reaches the top's registers 577.6 to 629.0 ps after the pin, the slices'
+registers 576.5 to 613.0 ps after it and the slices' 96 SRAM clock pins 582.2
+to 606.3 ps after it. Over all 44,581 clock sinks of both levels, the memories
+included, the insertion is 629.0 ps and the spread 52.5 ps, against 650 and
 120 ps. ``ring_clk`` reaches its 98 registers 153.0 to 157.7 ps after its pin.
+Every clock-network pin of both levels switches within the 60 ps clock-path
+transition limit, the worst at 57.91 ps.
 The port budgets in the link table count from the mean arrival at the block's
 port registers, so the tile's own paths to and from the links see the budget
 as it stands.
@@ -106,19 +108,19 @@ the routed top.
 
 The minimum output budget is 0 ps, so a weight-update register clocked at the
 mean arrival takes ``wgrad_*`` with whatever hold the block leaves after it.
-On the release layouts (run F1, ``make flat-timing``, ``link_*`` lines, with
+On the release layouts (run F2, ``make flat-timing``, ``link_*`` lines, with
 the sign-off's extraction of both levels) the earliest change on any
 ``wgrad_*`` pin comes:
 
 ===============  ============  ===================  ==============  ====================
 Corner           Mean arrival  Earliest pin change  After the mean  Pin
 ===============  ============  ===================  ==============  ====================
-SS, end of life  540.62 ps     631.26 ps            +90.65 ps       ``wgrad_tdata[170]``
-FF, end of life  294.16 ps     349.83 ps            +55.67 ps       ``wgrad_tdata[33]``
+SS, end of life  535.67 ps     627.28 ps            +91.61 ps       ``wgrad_tdata[170]``
+FF, end of life  292.79 ps     348.73 ps            +55.95 ps       ``wgrad_tdata[33]``
 ===============  ============  ===================  ==============  ====================
 
 At FF the weight-update unit's capture registers must therefore meet their
-hold within 55.6 ps after the mean arrival, their own clock skew against it
+hold within 55.9 ps after the mean arrival, their own clock skew against it
 included. The hold slack that the sign-off reports on these pins is larger,
 since its timer takes the reference register's early arrival, and so is
 flat timing's, since it takes the late arrival less the clock path shared
@@ -133,8 +135,8 @@ the mean arrival on. The inputs of the load unit's holding register
 meet this at FF and cost setup at SS. The register has its own clock gate
 (``u_link.u_load.u_high_gate``), so no enable mux sits in these paths.
 
-In flat timing of the release layouts (run F1) the worst router input is
-``router_rx_tvalid`` into ``u_link.u_load.remaining[0]``, with +28.5 ps of
+In flat timing of the release layouts (run F2) the worst router input is
+``router_rx_tvalid`` into ``u_link.u_load.remaining[0]``, with +30.5 ps of
 setup at SS end of life. Flat timing takes its reference register at the
 mean over the registers of both levels, not over the top's alone, so the
 sign-off's figure for this path can differ by a few ps.
@@ -194,8 +196,8 @@ Both levels are handed over as views written from their routed databases.
 ``make views`` writes them into ``build/views/slice`` and ``build/views/top``,
 and ``make views-slice`` or ``make views-top`` writes one level. A level's
 layout is built first only where its routed database is missing, so after
-``make all`` the views of both levels take under a minute on four cores (43 s
-on the release layouts, run F1).
+``make all`` the views of both levels take under a minute on four cores (49 s
+on the release layouts beside a sign-off run, run F2).
 
 =====================  ==========================  ========================  ==============================================
 View                   ``make views-slice``        ``make views-top``        Corner or mode
@@ -231,7 +233,7 @@ their synchronizers, because a timing model keeps no path exception that ends
 inside the block. Both inputs appear with plain setup arcs, and the bounds
 stand in the mode constraints. The kit has one set of extraction rules, so a
 level's three parasitics files come from the same extraction. On the release
-layouts (run F1) the slice's three files differ in five values of one net, by
+layouts (run F2) the slice's three files differ in five values of one net, by
 at most 0.5%, and the top's in at most 28 values, by at most 6.2%.
 
 ``make views-check`` reads the top's SS view back against the routed top,
@@ -247,14 +249,14 @@ Both the view sessions and the read-back take the inputs of a gate that carry
 one signal one at a time, as the sign-off's timer does. The layout tool's
 timer would otherwise take them as switching together, which it judged
 differently while writing the view than while timing the routed top. On the
-release layouts (run F1) every one of the 3,040 arcs matches: the worst
-differences are 0.10 ps for setup, 0.01 ps for hold, 0.99 ps for
+release layouts (run F2) every one of the 3,040 arcs matches: the worst
+differences are 0.10 ps for setup, 0.01 ps for hold, 1.33 ps for
 clock-to-output and 0.00 ps for clock latency.
 
 Open items
 ----------
 
-Release 1.1.1 is signed off at both levels. Two clock budgets of the plan
+Release 1.1.2 is signed off at both levels. Two clock budgets of the plan
 are missed: the match of the crossbar stages with the slices' port registers,
 and the arrival of ``clk`` at the slice pins without derate. Insertion and
 spread over every clock sink of both levels, SRAM clock pins included, meet

@@ -100,6 +100,16 @@ Releases 1.1 and 1.1.1 closed these items.
   slices' 96 SRAM clock pins included, on the release layouts
   (``runs/flat_clock_sinks.rst``).
 
+Release 1.1.2 closed this item.
+
+- Every clock-network pin of both levels within the 60 ps clock-path
+  transition limit, which the sign-off command's electrical check does not
+  apply. The routed stage of each level reads every clock pin and swaps the
+  driver of one over the limit to its LVT twin, and flat timing judges every
+  clock pin of both levels. Both were seen to fail on release 1.1.1's top
+  (60.28 ps at ``clkbuf_1_0_0_clk/A``), and flat timing also on a loaded
+  SRAM clock net (``runs/clock_transition.rst``).
+
 CI
 --
 

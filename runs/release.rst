@@ -4,11 +4,13 @@ Release runs
 Each release is named at a commit and judged by the sign-off command under
 the release bars. Release 1.1.1 is the first with ``SIGNOFF PASS`` at both
 levels. Every earlier top failed the mutant draw alone (25 of 30 caught, 26
-needed).
+needed). Release 1.1.2 changes one cell of 1.1.1's top, so that every clock
+pin meets the clock-path transition limit.
 
 =======  ========  =========================  ========  =====  ==============
 Release  Commit    Release run                Layouts   Slice  Top
 =======  ========  =========================  ========  =====  ==============
+1.1.2    40198d2   R10, 63 minutes            S7, T24   PASS   PASS
 1.1.1    d71adec   R8, 94 minutes             S7, T23   PASS   PASS
 1.1.1    ef98a88   R9, 54 minutes             S7, T23   PASS   PASS
 1.1      b6cc8e0   R6, 101 minutes            S7, T21   PASS   FAIL (mutants)
@@ -18,10 +20,53 @@ Release  Commit    Release run                Layouts   Slice  Top
 =======  ========  =========================  ========  =====  ==============
 
 At every release the slice passes on 29 checks, and the top on 29 of its 30
-until release 1.1.1, where it passes all 30.
+until release 1.1.1, where it passes all 30, as at release 1.1.2.
 An earlier run of 1.0.2, R4 on commit f164c31, gave the same verdicts on
 layout T16, whose trunks the check then missed. Release 1.0.2 stays buildable
 from its commit, a07e6d5.
+
+Release 1.1.2
+-------------
+
+Release 1.1.1's top switched the input of ``clkbuf_1_0_0_clk``, the first
+inverter below the clock root, in 60.23 ps at SS in both modes, against the
+60 ps that the statement of work and the constraints allow on clock paths.
+The sign-off command's electrical check, which holds slews to the design-wide
+100 ps only, passed it. The routed stage of each level now reads every clock
+pin against the clock-path limit and swaps the driver of any pin over it to
+its LVT twin, and flat timing judges every clock pin of both levels
+(``runs/clock_transition.rst``). On the top this made the clock root
+``clkbuf_0_clk`` an ``INVx11_ASAP7_75t_L`` (layout T24); the slice was left
+as it was (layout S7).
+
+R10 ran ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=4`` on a clean
+clone of commit 40198d2, with ``build/`` empty, from 14:49 to 15:52
+(63 minutes), beside other runs. Both levels gave ``SIGNOFF PASS``::
+
+    SIGNOFF PASS sge_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  electrical   13 of 13 items passed, 217 s
+    PASS  slack        36 of 36 items passed, 223 s
+    PASS  mutants      2 of 2 items passed, 828 s
+            all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    PASS  clocks       16 of 16 items passed, 829 s
+    PASS  drc          3 of 3 items passed, 1824 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's figures are R8's. The top's setup is +4.864 ps at SS end of life
+(R8: +4.865 ps), its hold +13.181 ps at FF, its power 179.61 mW and its
+mutant draw 26 of 30 (86.7%), all as in R8; its clock arrival at SS is
+535.8 ps, and the register clock-pin slew that the ``clocks`` check reads at
+TT 38.5 ps. Of the own checks only the listed port register match failed
+(32.7 ps, unchanged). Flat timing passed with every clock pin within
+57.91 ps, insertion 629.0 ps and spread 52.5 ps; idle power (0.418% of full
+load), the power targets (idle 1.166 mW at TT and 2.345 mW at SS, -57.9% and
+-45.3%, full load 275.6 and 219.3 mW), the summed drop (1.42% on VDD, 1.30%
+on VSS), cell mix, scan shift, ``xcheck``, utilization (61.68%), trunk
+layers, feed points and the cell breakdown passed with R8's figures.
+``make views-check`` read the top's slow view back on all 3,040 arcs on the
+same layouts (run F2).
 
 Release 1.1.1
 -------------

@@ -517,6 +517,46 @@ that decided something follow the table.
      - 0
      - 0
      - 
+   * - T24
+     - 40198d2
+     - top
+     - GDS on S7's views; the routed stage's clock-path transition read swapped the clock root to LVT (``clkbuf_1_0_0_clk/A`` 60.28 to 57.50 ps)
+     - +4.9 (sign-off slack)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
+   * - F2
+     - 40198d2
+     - both
+     - ``make flat-timing`` on S7 and T24: every clock pin within 57.91 ps against 60, insertion 629.0 ps, spread 52.5 ps
+     - +5.0 (flat)
+     - 0
+     - +12.4 (FF)
+     - 
+     - 
+     - 
+   * - R10
+     - 40198d2 (clean clone)
+     - slice
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as S7, SIGNOFF PASS (release 1.1.2)
+     - +5.3
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 
+   * - R10
+     - 40198d2 (clean clone)
+     - top
+     - ``make signoff SIGNOFF_ARGS=--release``: layout as T24, SIGNOFF PASS (release 1.1.2)
+     - +4.9
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
 
 Records
 -------
@@ -546,7 +586,8 @@ Records
 - ``release.rst``: the release runs of the sign-off command at both levels,
   for release 1.0, release 1.0.1 (run R2), release 1.0.2 (run R5, with
   the top laid out again as run T17), release 1.1 (run R6, layouts S7
-  and T21) and release 1.1.1 (run R8, layouts S7 and T23).
+  and T21), release 1.1.1 (run R8, layouts S7 and T23) and release 1.1.2
+  (run R10, layouts S7 and T24).
 - ``slice_timing_in_place.rst``: the slice's inner paths in flat timing
   against its own sign-off, and the flat runs brought to the sign-off's
   extraction and timer reading.
@@ -572,7 +613,10 @@ Records
 - ``top_port_paths.rst``: the weight-gradient output hold and the router
   link's worst input path on run T17 and the earlier top layouts.
 - ``flat_clock_sinks.rst``: insertion and spread over every clock sink, the
-  SRAM clock pins included, and the link margins of the release layouts
+  SRAM clock pins included, and the link margins of release 1.1.1's layouts
   (run F1).
+- ``clock_transition.rst``: the clock-path transition limit read at every
+  clock pin of both levels, the top's clock root made LVT, and the figures
+  of release 1.1.2's layouts (layout T24, run F2).
 - ``signoff.csv``: the figures that the sign-off command recorded
   (``--record``), which it holds later runs to.

@@ -508,3 +508,14 @@ change comes 90.65 ps after the mean at SS (``wgrad_tdata[170]``) and
 ``router_rx_tvalid`` into ``u_link.u_load.remaining[0]`` at +28.53 ps of
 setup at SS. These are flat figures, not the sign-off's, and the paths were
 not traced cell by cell as above.
+
+Release 1.1.2 layouts (run F2)
+------------------------------
+
+On layouts S7 and T24 (run F2, ``runs/clock_transition.rst``), whose clock
+root is the LVT twin of T23's, every ``clk`` arrival is 5.9 ps earlier. The
+earliest ``wgrad_*`` change comes 91.61 ps after the mean at SS
+(``wgrad_tdata[170]``, mean 535.67 ps) and 55.95 ps after it at FF
+(``wgrad_tdata[33]``, mean 292.79 ps), and the worst router input is
+``router_rx_tvalid`` into ``u_link.u_load.remaining[0]`` at +30.46 ps of
+setup at SS. These too are flat figures.
