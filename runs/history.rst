@@ -142,7 +142,11 @@ the aim of 30. The landing of release 1.1.1 (commit 69281fc) passed CI in
 1,893 s (31.6 minutes). On a clean clone of commit 340f150, with an empty
 ``HOME`` on the machine of run R9, ``.ci/run`` took 17.7 minutes, with 33
 steps passed and 1 listed miss (the port register match); the flat
-self-test, now with the SRAM clock net, took 41 s of it.
+self-test, now with the SRAM clock net, took 41 s of it. On a clean clone
+of commit cdc3bfd (release 1.1.2), with an empty ``HOME`` and no other run
+on the machine, ``.ci/run`` took 1,241 s (20.7 minutes), with 33 steps
+passed and the port register match listed; its layouts are R10's, byte for
+byte in their DEF, and flat timing with the clock-pin transition took 67 s.
 
 Make targets
 ------------
